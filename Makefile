@@ -148,4 +148,85 @@ check-reset:
 # clock trees, then setup and hold repair with propagated clocks
 .PHONY: cts
 cts: place
-	$(call stage_recipe,cts,place,flow/cts.tcl $(SHARED_TCL))
+	$(call stage_recipe,cts,place,flow/cts.tcl flow/timing.tcl $(SHARED_TCL))
+
+# global routing with incremental repair, then detailed routing
+.PHONY: grt route eco final gds
+grt: cts
+	$(call stage_recipe,grt,cts,flow/grt.tcl flow/timing.tcl $(SHARED_TCL))
+
+route: grt
+	$(call stage_recipe,route,grt,flow/route.tcl $(SHARED_TCL))
+
+# ECO stage: extraction of the routed database, then repair where timing fails
+eco: route
+	@key=$$($(call key_of,flow/rcx.tcl flow/eco.tcl flow/timing.tcl $(SHARED_TCL),route)); \
+	if [ -f $(OUT)/eco.odb ] && [ "$$(cat $(OUT)/eco.key 2>/dev/null)" = "$$key" ]; then \
+	  echo "eco: inputs unchanged"; \
+	else \
+	  rm -f $(OUT)/eco.key $(OUT)/eco.odb; \
+	  echo "eco: running, logs in $(OUT)/route.rcx.log and $(OUT)/eco.log"; \
+	  RCX_STAGE=route $(OPENROAD) flow/rcx.tcl > $(OUT)/route.rcx.log 2>&1 || \
+	    { tail -n 30 $(OUT)/route.rcx.log; exit 1; }; \
+	  $(OPENROAD) flow/eco.tcl > $(OUT)/eco.log 2>&1 || { tail -n 30 $(OUT)/eco.log; exit 1; }; \
+	  grep '^eco:' $(OUT)/eco.log; \
+	  test -f $(OUT)/eco.odb && echo $$key > $(OUT)/eco.key; \
+	fi
+
+final: eco
+	$(call stage_recipe,final,eco,flow/final.tcl $(SHARED_TCL))
+
+# hand-off views: GDS, LEF abstract, Liberty for each corner, the
+# scan-inserted netlist, SPEF for each corner and the SDC for each mode
+VIEWS = build/views
+.PHONY: views
+views: gds
+	@mkdir -p $(VIEWS)
+	RCX_STAGE=final $(OPENROAD) flow/rcx.tcl > $(OUT)/final.rcx.log 2>&1 || { tail -n 30 $(OUT)/final.rcx.log; exit 1; }
+	@for view in func shift slow fast; do \
+	  echo "views: $$view"; \
+	  VIEW=$$view VIEWS_DIR=$(VIEWS) TMPDIR=/tmp ORFS_VARS=$(ORFS_VARS) STAGE_DIR=$(OUT) \
+	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/views.tcl > $(OUT)/views_$$view.log 2>&1 || \
+	    { tail -n 30 $(OUT)/views_$$view.log; exit 1; }; \
+	done
+	cp $(OUT)/final.gds $(VIEWS)/aitne_xts.gds
+	cp $(OUT)/final.v $(VIEWS)/aitne_xts.v
+	cp $(OUT)/final.spef $(VIEWS)/aitne_xts_slow.spef
+	cp $(OUT)/final.spef $(VIEWS)/aitne_xts_fast.spef
+	@ls -l $(VIEWS)
+
+# GDS by the flow's KLayout merge, with the platform's layer map; the cells
+# stay instances of the kit's cell GDS
+gds: final
+	@key=$$(cat $(OUT)/final.key | sha256sum | cut -d' ' -f1); \
+	if [ -f $(OUT)/final.gds ] && [ "$$(cat $(OUT)/gds.key 2>/dev/null)" = "$$key" ]; then \
+	  echo "gds: inputs unchanged"; \
+	else \
+	  rm -f $(OUT)/gds.key $(OUT)/final.gds; \
+	  echo "gds: running, log in $(OUT)/gds.log"; \
+	  mkdir -p $(ORFS_RESULTS) && cp $(OUT)/final.def $(ORFS_RESULTS)/6_final.def; \
+	  $(ORFS) do-gds > $(OUT)/gds.log 2>&1 || { tail -n 30 $(OUT)/gds.log; exit 1; }; \
+	  cp $(ORFS_RESULTS)/6_final.gds $(OUT)/final.gds && echo $$key > $(OUT)/gds.key; \
+	fi
+
+# own checks of the final layout: floorplan and layers, scan shift through
+# every chain, known control outputs after reset, clock insertion and skew
+.PHONY: check-final check-clock-tree signoff
+check-final: views
+	TMPDIR=/tmp ORFS_VARS=$(ORFS_VARS) openroad -no_init -no_splash -exit -python \
+	  scripts/check_floorplan.py $(OUT) flow/config.mk final
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(OUT)/final.odb
+	$(MAKE) --no-print-directory check-reset RESET_NETLIST=$(OUT)/final.v
+	$(MAKE) --no-print-directory check-clock-tree
+
+check-clock-tree:
+	@test -f $(OUT)/final.spef || { echo "check-clock-tree: $(OUT)/final.spef not found"; exit 1; }
+	CHECK_STAGE=final CHECK_SPEF=$(OUT)/final.spef $(OPENROAD) scripts/check_clock_tree.tcl
+
+# every result from a clean checkout: the flow to GDS, the hand-off views, the
+# whole sign-off and the own checks
+signoff: views
+	signoff run signoff/aitne_xts.toml -j 4; status=$$?; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	exit $$status
+

@@ -9,6 +9,11 @@ create_clock -name clk_media -period 1250 [get_ports clk_media]
 set_clock_uncertainty -setup 38 [get_clocks clk_media]
 set_clock_uncertainty -hold 8 [get_clocks clk_media]
 
+# Functional mode: scan_en is held low, so the scan inputs of the flops and
+# the test enables of the clock gates carry no functional path. scan_en and
+# the shift paths are timed in shift mode, where scan_en is free.
+set_case_analysis 0 [get_ports scan_en]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -69,12 +74,6 @@ set_output_delay {*}$media_edge -min 0 [get_ports {scan_out[15]}]
 # period and has no hold.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_media_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_media_n}]
-
-# scan_en is low in functional mode and is timed against clk_core. Its fanout
-# into the clk_media flops is a static input crossing, so it is bounded to one
-# core period and has no hold.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_media]
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks clk_media]
 
 # Gray pointers cross to the other clock through two-flop synchronizers and
 # change one bit a step, so each bit is bounded to one core period, with no

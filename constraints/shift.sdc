@@ -9,8 +9,9 @@ create_clock -name clk_media -period 10000 [get_ports clk_media]
 set_clock_uncertainty -setup 38 [get_clocks clk_media]
 set_clock_uncertainty -hold 8 [get_clocks clk_media]
 
-# Shift mode: scan_en is held high for the whole test.
-set_case_analysis 1 [get_ports scan_en]
+# Scan test at the tester's rate: scan_en is free, so both shift (scan_en
+# high) and capture (scan_en low) are timed, and the clock gates' test enable
+# with them.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -1,5 +1,6 @@
 set input place
 source flow/load.tcl
+source flow/timing.tcl
 
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
 
@@ -105,10 +106,9 @@ estimate_parasitics -placement
 # setup at the slow corner
 repair_timing -setup -skip_last_gasp -repair_tns 100
 
-# Hold is repaired at both corners, 10 ps beyond the SDC's 8 ps uncertainty,
-# for the change that routing brings.
+# hold at both corners, with the shift hops (flow/timing.tcl)
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10
+repair_hold_with_scan 10
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 
 # legalize
@@ -116,32 +116,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# slack by clock and corner
-proc slack {clock corner side} {
-  set paths [sta::find_timing_paths -path_delay $side -to [get_clocks $clock] -corner $corner \
-               -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
-  set worst [expr {[[lindex $paths 0] slack] * 1e12}]
-  set total 0.0
-  set failing 0
-  foreach path $paths {
-    set value [expr {[$path slack] * 1e12}]
-    if {$value >= 0} {
-      break
-    }
-    set total [expr {$total + $value}]
-    incr failing
-  }
-  return [list $worst $total $failing]
-}
-
-foreach clock {clk_core clk_media} {
-  lassign [slack $clock slow max] worst total failing
-  puts [format "cts: %-9s setup slow  worst %7.1f ps  tns %10.1f ps  failing %d" $clock $worst $total $failing]
-  foreach corner {slow fast} {
-    lassign [slack $clock $corner min] worst total failing
-    puts [format "cts: %-9s hold  %-5s worst %7.1f ps  tns %10.1f ps  failing %d" $clock $corner $worst $total $failing]
-  }
-}
+report_clock_slacks cts
 
 # clock arrival at the register and SRAM clock pins
 set arrivals {}

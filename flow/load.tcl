@@ -17,7 +17,14 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 
 read_db $stage_dir/$input.odb
+
+# After the clock tree the SDC's port budgets count from the mean clock
+# arrival (at_mean_arrival), and clocks are propagated.
+set ::clock_tree_built [expr {$input ni {synth floorplan macros pdn scan place}}]
 read_sdc $::env(SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]

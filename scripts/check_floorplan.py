@@ -11,6 +11,7 @@ KEEPOUT_HEIGHT = 1 / 4
 TOP_SIGNAL_LEVEL = 7
 LOWEST_OVER_KEEPOUT = 5
 CHANNEL = 4.0
+SLVT_SHARE = float(os.environ.get("SLVT_SHARE", "0.32"))
 CHAINS = {index: "clk_core" for index in range(15)}
 CHAINS[15] = "clk_media"
 SIDES = [
@@ -143,13 +144,14 @@ def read_settings(path):
 
 def main():
     if len(sys.argv) < 2:
-        print("usage: check_floorplan.py STAGE_DIR [CONFIG]")
+        print("usage: check_floorplan.py STAGE_DIR [CONFIG] [STAGE]")
         return 2
     stage_dir = sys.argv[1]
     config = sys.argv[2] if len(sys.argv) > 2 else "flow/config.mk"
+    stage = sys.argv[3] if len(sys.argv) > 3 else "place"
     try:
         floorplan = load(os.path.join(stage_dir, "floorplan.odb"))
-        block = load(os.path.join(stage_dir, "place.odb"))
+        block = load(os.path.join(stage_dir, f"{stage}.odb"))
         settings = read_settings(config)
     except OSError as error:
         print(f"FAIL input: {error}")
@@ -165,7 +167,14 @@ def main():
     report("outline", abs(width - 2 * height) <= 2, f"die {width / dbu:.3f} x {height / dbu:.3f} um")
     utilization = area_of(floorplan)
     report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-           f"{100 * utilization:.2f}% at floorplan, {100 * area_of(block):.2f}% after placement, target {100 * UTILIZATION:.0f}%")
+           f"{100 * utilization:.2f}% at floorplan, {100 * area_of(block):.2f}% at {stage}, target {100 * UTILIZATION:.0f}%")
+
+    # threshold-voltage share of the standard cells
+    flavours = [re.search(r"_ASAP7_75t_(L|R|SL)$", inst.getMaster().getName()) for inst in block.getInsts()]
+    flavours = [match.group(1) for match in flavours if match]
+    slvt = flavours.count("SL") / len(flavours) if flavours else 1.0
+    report("SLVT share", bool(flavours) and slvt <= SLVT_SHARE,
+           f"{100 * slvt:.1f}% of {len(flavours)} cells, at most {100 * SLVT_SHARE:.0f}%")
 
     # keep-out
     region = (die.xMax() - width * KEEPOUT_WIDTH, die.yMax() - height * KEEPOUT_HEIGHT, die.xMax(), die.yMax())
@@ -326,6 +335,15 @@ def main():
             for shape in swire.getWires():
                 if not shape.isVia() and shape.getTechLayer().getRoutingLevel() > TOP_SIGNAL_LEVEL:
                     high_signal += 1
+        if net.getWire() is not None:
+            paths = odb.dbWirePathItr()
+            paths.begin(net.getWire())
+            path = odb.dbWirePath()
+            shape = odb.dbWirePathShape()
+            while paths.getNextPath(path):
+                while paths.getNextShape(shape):
+                    if shape.layer.getRoutingLevel() > TOP_SIGNAL_LEVEL:
+                        high_signal += 1
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue

@@ -6,6 +6,14 @@ design = "design.json"
 synth = "build/flow/synth.v"
 odb = "build/flow/place.odb"
 
+# scan: the flow swaps the flip-flops for scan flops and stitches 16 chains
+# after synthesis, and the RTL ties scan_out low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
 [[macro]]
 name = "fakeram_256x64"
 
@@ -26,3 +34,34 @@ sdc = ["constraints/shift.sdc"]
 patch = "tests/faults/withdrawn_macro.patch"
 command = "make check-macros"
 says = "unknown module 'fakeram_256x128'"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.read_pointer[5]"]
+reason = "egress FIFO pointers in Gray code, each bit through a two-flop synchronizer; the top read bit is the binary counter's, which synthesis merges with the equal Gray bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.gen_entry[*].storage"]
+reason = "a FIFO word is written in the core domain before its write pointer crosses, and read in the media domain only once the synchronized pointer shows it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_media_n"]
+to = ["u_core_reset.meta", "u_core_reset.sync", "u_media_reset.meta", "u_media_reset.sync"]
+reason = "either reset port clears both reset synchronizers asynchronously; each releases in its own clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_media_reset.sync"]
+to = ["u_media_ready_sync.meta"]
+reason = "the media domain's reset state reaches the core through a two-flop synchronizer as media_ready, which holds egress writes off until the media side is out of reset"
+
+# Static drop is taken from bumps about 50 um apart for each rail, one feed
+# point for each bump on the M9 strap under it: every second strap of a rail,
+# at three heights.
+[power]
+mode = "func"
+sources.VDD = [["M9", 8.28, 28.0], ["M9", 8.28, 78.3], ["M9", 8.28, 128.6], ["M9", 51.48, 28.0], ["M9", 51.48, 78.3], ["M9", 51.48, 128.6], ["M9", 94.68, 28.0], ["M9", 94.68, 78.3], ["M9", 94.68, 128.6], ["M9", 137.88, 28.0], ["M9", 137.88, 78.3], ["M9", 137.88, 128.6], ["M9", 181.08, 28.0], ["M9", 181.08, 78.3], ["M9", 181.08, 128.6], ["M9", 224.28, 28.0], ["M9", 224.28, 78.3], ["M9", 224.28, 128.6], ["M9", 267.48, 28.0], ["M9", 267.48, 78.3], ["M9", 267.48, 128.6], ["M9", 310.68, 28.0], ["M9", 310.68, 78.3], ["M9", 310.68, 128.6]]
+sources.VSS = [["M9", 26.68, 28.0], ["M9", 26.68, 78.3], ["M9", 26.68, 128.6], ["M9", 69.88, 28.0], ["M9", 69.88, 78.3], ["M9", 69.88, 128.6], ["M9", 113.08, 28.0], ["M9", 113.08, 78.3], ["M9", 113.08, 128.6], ["M9", 156.28, 28.0], ["M9", 156.28, 78.3], ["M9", 156.28, 128.6], ["M9", 199.48, 28.0], ["M9", 199.48, 78.3], ["M9", 199.48, 128.6], ["M9", 242.68, 28.0], ["M9", 242.68, 78.3], ["M9", 242.68, 128.6], ["M9", 285.88, 28.0], ["M9", 285.88, 78.3], ["M9", 285.88, 128.6]]

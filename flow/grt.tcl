@@ -1,0 +1,39 @@
+set input cts
+source flow/load.tcl
+source flow/timing.tcl
+
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+
+# Signals on M2 to M7, clocks on M4 to M7 (M8 and M9 carry power only). The
+# stock adjustment of 0.25 leaves a quarter of each layer's tracks to the
+# detailed router.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_iter_step 10 \
+  -congestion_report_file $stage_dir/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_clock_slacks grt-before-repair
+
+# electrical repair, then setup and hold, on global-route parasitics; each
+# change is legalized and its nets routed again incrementally
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/grt_congestion_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -skip_last_gasp -repair_tns 100
+set before [llength [$block getInsts]]
+repair_hold_with_scan 8
+puts "grt: [expr {[llength [$block getInsts]] - $before}] cells added by hold repair"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/grt_congestion_timing.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+report_clock_slacks grt
+report_design_area
+write_db $stage_dir/grt.odb

@@ -1,0 +1,10 @@
+set input grt
+source flow/load.tcl
+
+# detailed routing on the global routes stored in the database
+detailed_route -output_drc $stage_dir/route_drc.rpt -output_maze $stage_dir/route_maze.log \
+  -or_seed 1 -drc_report_iter_step 5 -verbose 1
+if {![ord::design_is_routed]} {
+  error "route: the design has unrouted nets"
+}
+write_db $stage_dir/route.odb

@@ -1,0 +1,50 @@
+# Insertion delay and skew of each clock at the register and SRAM clock pins,
+# from the routed layout with extracted parasitics, at both corners.
+set input $::env(CHECK_STAGE)
+source flow/load.tcl
+
+if {![file exists $::env(CHECK_SPEF)]} {
+  puts "FAIL parasitics: $::env(CHECK_SPEF) not found"
+  exit 1
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(CHECK_SPEF)
+}
+
+# limits of the specification, ps
+set insertion_limit {clk_core 450 clk_media 300}
+set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 100}]
+
+set arrivals {}
+dict for {clock pins} [::clock_arrival::latencies] {
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners {
+      dict lappend arrivals [list $clock $corner] [expr {$time * 1e12}]
+    }
+  }
+}
+
+set failed 0
+foreach clock {clk_core clk_media} {
+  foreach corner {slow fast} {
+    if {![dict exists $arrivals [list $clock $corner]]} {
+      puts "FAIL $clock $corner: no clock pins found"
+      incr failed
+      continue
+    }
+    set times [dict get $arrivals [list $clock $corner]]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set skew [expr {$high - $low}]
+    set ok [expr {$skew <= $skew_limit && ($corner ne "slow" || $high <= [dict get $insertion_limit $clock])}]
+    if {!$ok} {
+      incr failed
+    }
+    puts [format "%s %s %s: %d pins, insertion min %.1f mean %.1f max %.1f ps, skew %.1f ps (limits: skew %s, insertion %s at slow)" \
+      [expr {$ok ? "PASS" : "FAIL"}] $clock $corner [llength $times] $low $mean $high $skew $skew_limit \
+      [dict get $insertion_limit $clock]]
+  }
+}
+puts "clock tree: [expr {4 - $failed}] passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]
