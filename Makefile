@@ -19,6 +19,10 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD = TMPDIR=/tmp ORFS_VARS=$(ORFS_VARS) STAGE_DIR=$(OUT) SDC=constraints/func.sdc \
   openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
+# Detailed routing is most of the run and runs alone, so it gets all but one
+# core of the 15-core machine (pinned, as the router's result follows it).
+ROUTE_CORES ?= 14
+
 RTL = $(sort $(wildcard rtl/*.v))
 SYNTH_SOURCES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(RTL))
 SHARED_TCL = flow/load.tcl constraints/func.sdc flow/config.mk
@@ -35,7 +39,7 @@ define stage_recipe
 	else \
 	  rm -f $(OUT)/$(1).key $(OUT)/$(1).odb; \
 	  echo "$(1): running, log in $(OUT)/$(1).log"; \
-	  $(OPENROAD) flow/$(1).tcl > $(OUT)/$(1).log 2>&1 || \
+	  $(if $(4),$(subst -threads $(NUM_CORES),-threads $(4),$(OPENROAD)),$(OPENROAD)) flow/$(1).tcl > $(OUT)/$(1).log 2>&1 || \
 	    { tail -n 30 $(OUT)/$(1).log; exit 1; }; \
 	  test -f $(OUT)/$(1).odb && echo $$key > $(OUT)/$(1).key; \
 	fi
@@ -111,7 +115,7 @@ picture: place
 # continuous integration: model tests, sign-off of the function, and the flow
 # through placement with its early sign-off and floorplan check
 CI_OUT = build/ci
-SIGNOFF_FUNCTION = lock,design,bench,mutants,faults
+SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants,faults
 .PHONY: ci
 ci:
 	@mkdir -p $(CI_OUT)
@@ -156,7 +160,7 @@ grt: cts
 	$(call stage_recipe,grt,cts,flow/grt.tcl flow/timing.tcl $(SHARED_TCL))
 
 route: grt
-	$(call stage_recipe,route,grt,flow/route.tcl $(SHARED_TCL))
+	$(call stage_recipe,route,grt,flow/route.tcl $(SHARED_TCL),$(ROUTE_CORES))
 
 # ECO stage: extraction of the routed database, then repair where timing fails
 eco: route

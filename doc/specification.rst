@@ -601,9 +601,71 @@ period and no hold check, because a Gray pointer changes one bit at a time and o
 
 Clock gates are ICGx1 cells behind xts_clock_gate, with their scan enable tied to scan_en. Full scan has
 16 chains stitched by location, 15 in clk_core and one in clk_media. No chain crosses a domain, and no
-lockup latch is needed. In shift mode both clocks run at 10 ns from the tester with scan_en high. The
-SDFH scan flops have only a QN output, so each chain inverts at every flop, and the shift simulation
-allows for it.
+lockup latch is needed. In scan test both clocks run at 10 ns from the tester. The SDFH scan flops have
+only a QN output, so each chain inverts at every flop, and the shift simulation allows for it.
+
+Constraints by mode
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - mode
+     - file
+     - clocks and scan_en
+   * - func
+     - constraints/func.sdc
+     - clk_core 1.000 ns, clk_media 1.250 ns. scan_en is held low by case analysis, so the scan inputs
+       of the flops and the test enables of the clock gates carry no path.
+   * - shift
+     - constraints/shift.sdc
+     - Both clocks 10 ns. scan_en is free, so shift (scan_en high), capture (scan_en low) and the
+       scan_en network itself are timed at the tester's rate.
+
+In func mode scan_en first had a 500 ps input delay and was timed against every scan flop and clock
+gate. After the clock tree that budget failed by 168 ps, because the port must reach about 16,000 pins
+and the clock gates are clocked early, and setup repair then rebuilt the scan_en network at the
+expense of the real paths (clock-tree trial). scan_en is static in functional operation, so it is
+timed only in shift mode. The scan inputs' hold checks in the kit's Liberty are conditional on SE, so
+the flow frees scan_en while it repairs hold and the shift hops get their hold buffers. Sign-off then
+times shift hold in shift mode.
+
+Clock trees
+-----------
+
+Each clock has its own tree from its pin: clk_core from the south edge across the core, clk_media in
+the east beside the egress FIFO. Clock wires are estimated on M5 (19 ohm/um), with BUFx12 root and trunk
+buffers and BUFx8 leaf buffers driving up to 20 flops. The tree builder would put the SRAM clock pins on
+a macro tree of their own, clocked well away from the flops that talk to them, so they are taken off
+before the tree is built and each is hung on the nearest register leaf, whose buffer is sized to BUFx12.
+The SDC is read again once the tree exists, so that the port budgets count from the mean clock arrival.
+
+.. list-table:: Clock-tree targets
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - clk_core
+     - clk_media
+   * - insertion delay at SS, latest register or SRAM clock pin
+     - at most 450 ps
+     - at most 300 ps
+   * - skew (latest minus earliest arrival) at SS and FF
+     - at most 100 ps
+     - at most 100 ps
+
+The limits come from the clock-tree trial, which gave 444 ps of insertion and 84 ps of spread for
+clk_core at SS, with a small margin, so that a later tree that is clearly worse fails. They are the
+project's own targets, not limits of the requirements. ``scripts/check_clock_tree.tcl`` measures both
+on the final layout with extracted parasitics (``make check-clock-tree``). The SDC sets no clock-path
+slew limit, so clock-pin slew is judged by the sign-off's own clock check.
+
+Hierarchy
+---------
+
+The block is one flat level. No partition is hardened on its own, so there is no flat-timing script
+across levels, and the whole IR-drop limit of 3% belongs to this level.
 
 
 Floorplan
