@@ -14,6 +14,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
+# status word bits [7:6] and [15:12] are zero by the interface's format
+[[allow]]
+what = "constant_output"
+names = ["status_data[6]", "status_data[7]", "status_data[12]", "status_data[13]", "status_data[14]", "status_data[15]"]
+reason = "zero fields of the status word, fixed by the interface's format"
+
 [[macro]]
 name = "fakeram_256x64"
 
