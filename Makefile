@@ -103,12 +103,13 @@ check-floorplan: place
 clean-flow:
 	rm -rf $(OUT)
 
-# layout picture of the placed design
-PICTURE ?= doc/images/placed.png
+# layout picture of a stage, the routed layout by default
+PICTURE_STAGE ?= final
+PICTURE ?= doc/images/layout.png
 .PHONY: picture
-picture: place
+picture: $(PICTURE_STAGE)
 	@mkdir -p $(dir $(PICTURE))
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(CURDIR)/$(OUT)/place.odb PICTURE_PNG=$(CURDIR)/$(PICTURE) \
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(CURDIR)/$(OUT)/$(PICTURE_STAGE).odb PICTURE_PNG=$(CURDIR)/$(PICTURE) \
 	  openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(OUT)/picture.log 2>&1
 	@test -s $(PICTURE) || { cat $(OUT)/picture.log; exit 1; }
 

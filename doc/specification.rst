@@ -841,6 +841,16 @@ estimate assumed, most of them in the ten ring positions (tweak and state), the 
 planned ceiling of 116,000 cells (twice the estimate) still holds the measured count.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``21cc135``. The clock trees, global routing and the sign-off runs on that
+RTL called for no further change: the constraints by mode, not the logic, closed the timing after the
+tree. The 52% utilization of the first synthesis set the die at 313.2 um x 156.6 um, or
+49,047 um\ :sup:`2`. A later change to the RTL needs a reason from a report, a review or a failing
+test.
+
+
 Verification
 ============
 

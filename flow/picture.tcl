@@ -8,15 +8,17 @@ gui::clear_highlights -1
 gui::clear_selections
 gui::fit
 
-# cells, macros and blockages, without the grid
+# cells, macros, blockages and signal wires, without the grid
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible true
 gui::set_display_controls "Shape Types/Special Routing/*" visible false
-gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true

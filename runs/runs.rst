@@ -73,3 +73,11 @@ database.
      - not routed
      - not run
      - 26,144 (after repair)
+   * - 8 clock trees and global route
+     - global routing with repair
+     - +0.2
+     - 0
+     - +6.6 (fast)
+     - 0
+     - not run
+     - 27,134

@@ -1,10 +1,10 @@
 include = "signoff/aitne_xts.limits.toml"
 design = "design.json"
 
-# the flow reaches placement so far: the placed database stands for the final one
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/place.odb"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 # scan: the flow swaps the flip-flops for scan flops and stitches 16 chains
 # after synthesis, and the RTL ties scan_out low
