@@ -19,9 +19,9 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD = TMPDIR=/tmp ORFS_VARS=$(ORFS_VARS) STAGE_DIR=$(OUT) SDC=constraints/func.sdc \
   openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-# Detailed routing is most of the run and runs alone, so it gets all but one
-# core of the 15-core machine (pinned, as the router's result follows it).
-ROUTE_CORES ?= 14
+# Detailed routing is most of the run and runs alone. At 14 threads it peaked
+# at 45 GB of the machine's 47, so it is pinned at 10.
+ROUTE_CORES ?= 10
 
 RTL = $(sort $(wildcard rtl/*.v))
 SYNTH_SOURCES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(RTL))

@@ -4,7 +4,11 @@ source flow/load.tcl
 # detailed routing on the global routes stored in the database
 detailed_route -output_drc $stage_dir/route_drc.rpt -output_maze $stage_dir/route_maze.log \
   -or_seed 1 -drc_report_iter_step 5 -verbose 1
-if {![ord::design_is_routed]} {
+
+# The database is written before any check, so that a failing check leaves
+# the routed result to inspect; the stage's key is kept only if all pass.
+write_db $stage_dir/route.odb
+if {![design_is_routed]} {
+  file delete $stage_dir/route.odb
   error "route: the design has unrouted nets"
 }
-write_db $stage_dir/route.odb
