@@ -224,9 +224,10 @@ check-final: views
 	$(MAKE) --no-print-directory check-reset RESET_NETLIST=$(OUT)/final.v
 	$(MAKE) --no-print-directory check-clock-tree
 
+CLOCK_STAGE ?= final
+CLOCK_SPEF ?= $(OUT)/final.spef
 check-clock-tree:
-	@test -f $(OUT)/final.spef || { echo "check-clock-tree: $(OUT)/final.spef not found"; exit 1; }
-	CHECK_STAGE=final CHECK_SPEF=$(OUT)/final.spef $(OPENROAD) scripts/check_clock_tree.tcl
+	CHECK_STAGE=$(CLOCK_STAGE) CHECK_SPEF=$(CLOCK_SPEF) $(OPENROAD) scripts/check_clock_tree.tcl
 
 # every result from a clean checkout: the flow to GDS, the hand-off views, the
 # whole sign-off and the own checks

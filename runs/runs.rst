@@ -81,3 +81,19 @@ database.
      - 0
      - not run
      - 27,134
+   * - 9 detailed routing 1
+     - detailed routing, 0 markers, database lost to a failing check
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router markers; no GDS
+     - 27,134
+   * - 10 netlist checks before routing
+     - sign-off logic groups and own checks on the placement-3 netlist and global-route database
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 27,134

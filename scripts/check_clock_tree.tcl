@@ -3,12 +3,19 @@
 set input $::env(CHECK_STAGE)
 source flow/load.tcl
 
-if {![file exists $::env(CHECK_SPEF)]} {
+# Before routing (CHECK_SPEF empty) the placement estimate stands in, with
+# clock wires on M5 as the tree was built, and the figures are only a preview.
+if {$::env(CHECK_SPEF) eq ""} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "note: placement estimate of the parasitics, not an extraction"
+} elseif {![file exists $::env(CHECK_SPEF)]} {
   puts "FAIL parasitics: $::env(CHECK_SPEF) not found"
   exit 1
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(CHECK_SPEF)
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(CHECK_SPEF)
+  }
 }
 
 # limits of the specification, ps
