@@ -5,7 +5,8 @@ Aitne-XTS integration notes
 ``aitne_xts`` is delivered as a flat hard block for ASAP7. Chip integration receives the views below,
 built by ``make views`` into ``build/views``. The functions of the ports, the packet formats and the status
 codes are given in the interface specification; this document gives what is needed to place, connect,
-time and test the block.
+time and test the block. The views have not been built from a routed layout yet, and the pin positions
+below are those of the placed database.
 
 .. list-table:: Hand-off views
    :header-rows: 1
