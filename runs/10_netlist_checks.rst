@@ -42,6 +42,8 @@ Own checks on the global-route database (``build/flow/grt.odb``)::
    PASS clk_core slow: 15741 pins, insertion min 354.8 mean 369.2 max 444.2 ps, skew 89.5 ps
    PASS clk_media slow: 175 pins, insertion min 207.1 mean 219.4 max 273.9 ps, skew 66.9 ps
    clock tree: 4 passed, 0 failed                        (make check-clock-tree CLOCK_STAGE=grt CLOCK_SPEF=)
+   14 passed, 0 failed                                   (make check-reset on the RTL and a netlist written
+                                                          from grt.odb without taps, 61 s)
 
 Bad inputs seen to fail: the clock-tree check with ``SKEW_LIMIT=50`` (0 passed, 4 failed) and with a
 SPEF path that does not exist (``FAIL parasitics``); the SLVT share with ``SLVT_SHARE=0.01``

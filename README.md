@@ -45,7 +45,7 @@ still to run. The figures below come from the runs named in the last column (rec
 | signal layers | M1 to M7, M8 and M9 power only | no signal above M7, supply pins on M9 | run 10 (global route; routed wires not checked) |
 | SLVT share of cells | 32% | 3.7% | run 10 |
 | scan chains | 16 (15 core, 1 media) | 16, 173 to 1,049 flops, all 15,897 shift | run 10 (`make check-scan` on the global-route database) |
-| control outputs known after reset | all | all, RTL and placement-3 netlist | `make check-reset`, run 7 |
+| control outputs known after reset | all | all, RTL and global-route netlist | `make check-reset`, run 10 |
 | crossings, equiv, rtl, structure, gatesim | pass | pass on the placement-3 netlist (gatesim also on the synthesized one) | run 10 |
 | constraints (sdc, constrained, exceptions), both modes | pass | pass | run 10 (`signoff --early`) |
 | mutants caught, all / control | 85% / 70% | 100% / 95% | `signoff --only mutants`, run 7 |
