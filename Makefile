@@ -95,7 +95,7 @@ scan: pdn
 	$(call stage_recipe,scan,pdn,flow/scan.tcl $(SHARED_TCL))
 
 place: scan
-	$(call stage_recipe,place,scan,flow/place.tcl $(SHARED_TCL))
+	$(call stage_recipe,place,scan,flow/place.tcl flow/media_area.tcl $(SHARED_TCL))
 
 check-floorplan: place
 	TMPDIR=/tmp ORFS_VARS=$(ORFS_VARS) openroad -no_init -no_splash -exit -python \

@@ -114,11 +114,16 @@ foreach iterm $register_pins {
 }
 puts [format "cts: %d leaf nets on the free-running clk_core tree" [dict size $leaves]]
 
-# SRAM clock pins to the nearest leaf driver, one SRAM per leaf. The SRAM
-# pin adds about fifty flops' load, so that leaf driver is sized up to BUFx12.
-set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# Each SRAM clock pin gets a BUFx8 leaf of its own, hung on the net that
+# feeds the nearest register leaf driver, so that it sits at the same level
+# of the tree as that leaf. In the first routed run the pin was hung on the
+# leaf itself, whose driver was sized up to BUFx12 for the extra load: those
+# leaves, at stage 4's key store, were the latest of the tree (about 100 ps
+# after the mean in the placement estimate) and set clk_core's skew of 90 ps.
+set sram_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 set used {}
+set sram_count 0
 foreach iterm $sram_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
@@ -131,15 +136,28 @@ foreach iterm $sram_pins {
       set best_distance $distance
     }
   }
-  lappend used $best
-  set net [lindex [dict get $leaves $best] 0]
-  $iterm connect $net
-  set driver [[$net getFirstOutput] getInst]
-  if {[[$driver getMaster] getName] ne [$leaf_master getName]} {
-    $driver swapMaster $leaf_master
+  if {$best eq ""} {
+    error "cts: no register leaf left for [[$iterm getInst] getName]"
   }
-  puts [format "cts: %-40s on %-28s %6.1f um from its driver" \
-    [[$iterm getInst] getName] $best [expr {$best_distance / double($dbu)}]]
+  lappend used $best
+  set leaf_driver [[[lindex [dict get $leaves $best] 0] getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  if {$parent eq "NULL"} {
+    error "cts: leaf driver [$leaf_driver getName] has no input net"
+  }
+  set name "clksram_$sram_count"
+  set buffer [odb::dbInst_create $block $sram_master $name]
+  set sram_net [odb::dbNet_create $block "${name}_net"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  lassign [$leaf_driver getLocation] x y
+  $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %-40s on %s beside %-28s %6.1f um from its driver" \
+    [[$iterm getInst] getName] $name $best [expr {$best_distance / double($dbu)}]]
+  incr sram_count
 }
 
 # legalize the tree

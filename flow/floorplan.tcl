@@ -23,15 +23,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.52
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core target %.1f um2" $cell_area $macro_area $core_target]
-
-# die twice as wide as tall, four rows of margin
+# The outline is fixed at the freeze's: 313.2 um x 156.6 um (49,047 um2), set
+# by 52% utilization of the first synthesis, with four rows of margin. The
+# specification's die-area goal is 49,050 um2 at most, so a later synthesis
+# changes the utilization, not the outline.
+set width 313.2
+set height 156.6
 set margin [expr {4 * $row_height}]
-set height [expr {(6 * $margin + sqrt(36 * $margin * $margin - 8 * (4 * $margin * $margin - $core_target))) / 4}]
-set height [expr {round($height / $row_height) * $row_height}]
-set width [expr {2 * $height}]
+if {$width * $height > 49050} {
+  error "floorplan: die [expr {$width * $height}] um2 exceeds the 49,050 um2 goal"
+}
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
@@ -44,8 +46,8 @@ puts [format "floorplan: die %.3f x %.3f um, core %.1f um2, utilization %.1f%%" 
   $width $height $core_um2 [expr {100 * ($cell_area + $macro_area) / $core_um2}]]
 
 # fuse-bank keep-out, rounded outwards to sites and rows
-set keepout_x [expr {$margin + floor((0.8 * $width - $margin) / $site_width) * $site_width}]
-set keepout_y [expr {$margin + floor((0.75 * $height - $margin) / $row_height) * $row_height}]
+set keepout_x [expr {$margin + floor((0.8 * $width - $margin) / $site_width + 1e-9) * $site_width}]
+set keepout_y [expr {$margin + floor((0.75 * $height - $margin) / $row_height + 1e-9) * $row_height}]
 set keepout [list $keepout_x $keepout_y $width $height]
 puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f" {*}$keepout]
 create_blockage -region $keepout

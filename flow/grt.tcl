@@ -5,10 +5,18 @@ source flow/timing.tcl
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
 
 # Signals on M2 to M7, clocks on M4 to M7 (M8 and M9 carry power only). The
-# stock adjustment of 0.25 leaves a quarter of each layer's tracks to the
-# detailed router.
+# adjustment leaves that share of each layer's tracks to the detailed router.
+# With 0.25 on every layer, the first routed run's global route used M2 to 50%
+# and M3 to 47%, but M5 to M7 to 2 to 13%, and 38,000 of the 47,363
+# violations of the router's first iteration lay on M2 and M3 (end-of-line
+# keep-out, spacing, shorts), where the cells' pins are reached. M2 and M3
+# therefore keep more tracks free, which moves wiring up to M4 to M7. Global
+# routing fails on any overflow that it cannot resolve, and its final report
+# gives each layer's usage, M7 with its new power straps included.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_iter_step 10 \

@@ -17,8 +17,11 @@ buffer_ports -inputs -outputs
 # routability-driven because the 256-bit ingress and the key-store channels
 # crowd M2 to M4. The target density is the ring band's planned 60%, and the
 # scan stage's placement is the start, so the chains stay short.
+source flow/media_area.tcl
+set held [hold_media_registers $block]
 global_placement -skip_initial_place -timing_driven -routability_driven \
   -density 0.60 -pad_left 1 -pad_right 1
+release_media_registers $held
 estimate_parasitics -placement
 
 # electrical and setup repair
@@ -31,6 +34,7 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_media_area $block
 estimate_parasitics -placement
 
 # results

@@ -87,3 +87,7 @@ max = 900
 [[goal]]
 figure = "bench_max_resume_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 49050

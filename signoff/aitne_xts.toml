@@ -64,10 +64,10 @@ from = ["u_media_reset.sync"]
 to = ["u_media_ready_sync.meta"]
 reason = "the media domain's reset state reaches the core through a two-flop synchronizer as media_ready, which holds egress writes off until the media side is out of reset"
 
-# Static drop is taken from bumps about 50 um apart for each rail, one feed
-# point for each bump on the M9 strap under it: every second strap of a rail,
-# at three heights.
+# Static drop is taken from bumps 43.2 um apart for each rail, one feed point
+# for each bump on the M9 strap under it: every fourth strap of a rail (M9
+# straps every 10.8 um), VDD with one more at the east edge, at three heights.
 [power]
 mode = "func"
-sources.VDD = [["M9", 8.28, 28.0], ["M9", 8.28, 78.3], ["M9", 8.28, 128.6], ["M9", 51.48, 28.0], ["M9", 51.48, 78.3], ["M9", 51.48, 128.6], ["M9", 94.68, 28.0], ["M9", 94.68, 78.3], ["M9", 94.68, 128.6], ["M9", 137.88, 28.0], ["M9", 137.88, 78.3], ["M9", 137.88, 128.6], ["M9", 181.08, 28.0], ["M9", 181.08, 78.3], ["M9", 181.08, 128.6], ["M9", 224.28, 28.0], ["M9", 224.28, 78.3], ["M9", 224.28, 128.6], ["M9", 267.48, 28.0], ["M9", 267.48, 78.3], ["M9", 267.48, 128.6], ["M9", 310.68, 28.0], ["M9", 310.68, 78.3], ["M9", 310.68, 128.6]]
+sources.VDD = [["M9", 10.48, 28.0], ["M9", 10.48, 78.3], ["M9", 10.48, 128.6], ["M9", 53.68, 28.0], ["M9", 53.68, 78.3], ["M9", 53.68, 128.6], ["M9", 96.88, 28.0], ["M9", 96.88, 78.3], ["M9", 96.88, 128.6], ["M9", 140.08, 28.0], ["M9", 140.08, 78.3], ["M9", 140.08, 128.6], ["M9", 183.28, 28.0], ["M9", 183.28, 78.3], ["M9", 183.28, 128.6], ["M9", 226.48, 28.0], ["M9", 226.48, 78.3], ["M9", 226.48, 128.6], ["M9", 269.68, 28.0], ["M9", 269.68, 78.3], ["M9", 269.68, 128.6], ["M9", 302.08, 28.0], ["M9", 302.08, 78.3], ["M9", 302.08, 128.6]]
 sources.VSS = [["M9", 26.68, 28.0], ["M9", 26.68, 78.3], ["M9", 26.68, 128.6], ["M9", 69.88, 28.0], ["M9", 69.88, 78.3], ["M9", 69.88, 128.6], ["M9", 113.08, 28.0], ["M9", 113.08, 78.3], ["M9", 113.08, 128.6], ["M9", 156.28, 28.0], ["M9", 156.28, 78.3], ["M9", 156.28, 128.6], ["M9", 199.48, 28.0], ["M9", 199.48, 78.3], ["M9", 199.48, 128.6], ["M9", 242.68, 28.0], ["M9", 242.68, 78.3], ["M9", 242.68, 128.6], ["M9", 285.88, 28.0], ["M9", 285.88, 78.3], ["M9", 285.88, 128.6]]
