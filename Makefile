@@ -114,6 +114,24 @@ picture: $(PICTURE_STAGE)
 	  openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(OUT)/picture.log 2>&1
 	@test -s $(PICTURE) || { cat $(OUT)/picture.log; exit 1; }
 
+# unit placement picture and table of a stage, the placement by default
+UNITS_STAGE ?= place
+UNITS_PICTURE ?= doc/images/units.png
+.PHONY: units-picture
+units-picture: $(UNITS_STAGE)
+	@mkdir -p $(dir $(UNITS_PICTURE))
+	QT_QPA_PLATFORM=offscreen UNITS_ODB=$(CURDIR)/$(OUT)/$(UNITS_STAGE).odb UNITS_PNG=$(CURDIR)/$(UNITS_PICTURE) \
+	  openroad -gui -no_init -no_splash -exit flow/units.tcl > $(OUT)/units.log 2>&1
+	@test -s $(UNITS_PICTURE) || { cat $(OUT)/units.log; exit 1; }
+	@sed -n '/^unit /,$$p' $(OUT)/units.log
+
+# static IR-drop map of the last sign-off run, at the power corner's 0.7 V
+IR_MAP ?= doc/images/ir_drop.png
+.PHONY: ir-map
+ir-map:
+	@mkdir -p $(dir $(IR_MAP))
+	python3 scripts/ir_map.py build/signoff/aitne_xts/ir 0.7 3 $(IR_MAP)
+
 # continuous integration: model tests, sign-off of the function, and the flow
 # through placement with its early sign-off and floorplan check
 CI_OUT = build/ci
@@ -182,14 +200,17 @@ eco: route
 final: eco
 	$(call stage_recipe,final,eco,flow/final.tcl $(SHARED_TCL))
 
-# hand-off views: GDS, LEF abstract, Liberty for each corner, the
-# scan-inserted netlist, SPEF for each corner and the SDC for each mode
+# hand-off views: GDS, LEF abstract, Liberty in func mode at SS, TT and FF
+# (slow, typical, fast) and in shift mode at SS, the scan-inserted netlist,
+# SPEF, the SDC of each mode, and the size and SHA-256 of the large views
+# The ASAP7 platform has a single OpenRCX rule set (rcx_patterns.rules), so
+# one extraction serves every corner and is written once, as aitne_xts.spef.
 VIEWS = build/views
 .PHONY: views
 views: gds
-	@mkdir -p $(VIEWS)
+	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	RCX_STAGE=final $(OPENROAD) flow/rcx.tcl > $(OUT)/final.rcx.log 2>&1 || { tail -n 30 $(OUT)/final.rcx.log; exit 1; }
-	@for view in func shift slow fast; do \
+	@for view in func shift slow typical fast shift_slow; do \
 	  echo "views: $$view"; \
 	  VIEW=$$view VIEWS_DIR=$(VIEWS) TMPDIR=/tmp ORFS_VARS=$(ORFS_VARS) STAGE_DIR=$(OUT) \
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/views.tcl > $(OUT)/views_$$view.log 2>&1 || \
@@ -197,8 +218,10 @@ views: gds
 	done
 	cp $(OUT)/final.gds $(VIEWS)/aitne_xts.gds
 	cp $(OUT)/final.v $(VIEWS)/aitne_xts.v
-	cp $(OUT)/final.spef $(VIEWS)/aitne_xts_slow.spef
-	cp $(OUT)/final.spef $(VIEWS)/aitne_xts_fast.spef
+	cp $(OUT)/final.spef $(VIEWS)/aitne_xts.spef
+	@cd $(VIEWS) && for file in aitne_xts.gds aitne_xts.v aitne_xts.spef; do \
+	  echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1)"; \
+	done > checksums.txt
 	@ls -l $(VIEWS)
 
 # GDS by the flow's KLayout merge, with the platform's layer map; the cells

@@ -923,11 +923,14 @@ runs to 6. The workload run prints ``FIGURE sector_cycles N``, held to 900.
        command over a park, each malformed packet, beats without ingress_first.
      - Codes 1, 2 and 5 to 8, inverted guards, the order of status-only words.
    * - reset_core, reset_media, reset_both
-     - Each reset alone and both, at the minimum length, in mid-traffic, from a random start state,
-       in every cycle of a FIFO transfer, during a key load and in mid-packet, a beat offered in the
-       reset cycle and in the first cycle after release.
-     - No transfer taken while in reset, torn parts, all keys and namespaces unloaded after reset,
-       beats discarded up to ingress_first, normal traffic after reloading.
+     - The run's own reset input, or both, always at the minimum length: at power-up from a random
+       start state, in mid-traffic, during a key load and in mid-packet, with an egress beat or status
+       word waiting, in each cycle of the release of an earlier reset, and in each cycle of a FIFO
+       transfer and of a sector's PI beat and status word. A beat is offered in the reset cycle, and
+       the next packet from the first cycle after release.
+     - No transfer while in reset or before the port's domain has left it, torn parts, all keys and
+       namespaces unloaded after reset, beats discarded up to ingress_first, no credit beyond the
+       FIFO's 32 entries, normal traffic after reloading.
    * - random (two seeds)
      - Mixed random traffic of every packet kind.
      - Every beat and status word.
@@ -950,6 +953,66 @@ side of a larger latency.
    * - ring-to-egress latency, from the load to the egress beat, clocks equal in period and phase
      - 36 cycles, measured by the bench on an idle resume (30 to the exit register, then the egress
        assembler, the FIFO write, the two-flop pointer synchronizer and the egress port register)
+   * - first edge after release at which a port may transfer
+     - the third edge of the port's clock after both reset inputs are high; for ingress also the
+       third core edge after the media domain has left reset (two reset flops, then two synchronizer
+       flops, as given under Resets)
+
+The reset requirements are tested by the steps below. Every reset is 2.5 ns long. In reset_both, both
+inputs fall together or 0.4 ns apart, and in the release sweep the second reset alternates between
+both inputs, rst_core_n and rst_media_n.
+
+.. list-table:: Reset requirements
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - requirement
+     - runs
+     - step
+   * - each reset alone, in mid-traffic
+     - reset_core, reset_media
+     - 24 resets after 1 to 7 egress beats of a three-sector command, at phases 0.25 ns apart. Also
+       during a key load (4 resets) and with an egress beat or a status word waiting (2 each).
+   * - an access in the first cycle after each reset ends
+     - all three
+     - After every reset a beat is offered from the first core cycle after the inputs rise and held
+       until it is taken: the rest of the interrupted packet in the mid-traffic steps, the next
+       packet's header in the sweeps. In the release sweep the header is offered from inside the
+       reset, with egress_ready and status_ready random in every cycle. A waiting egress beat meets an
+       egress_ready that rises inside the reset, and a waiting status word a status_ready that rises
+       in the first cycle after release.
+   * - minimum length, alone and together
+     - all three
+     - Every reset of the runs, including the power-up reset.
+   * - from a random start state
+     - all three
+     - The power-up reset is 2.5 ns on the run's own inputs. reset_core and reset_media start from
+       random initial values (simulator seeds 11 and 12), reset_both from all ones.
+   * - in each cycle of the FIFO pointer crossing
+     - all three
+     - FIFO sweep: 51 resets 0.65 ns apart, from 20 ns before a lone block's egress beat to 12 ns
+       after it. Each follows 40 blocks sent against a held egress_ready, which overwrite a waiting
+       entry if a reset left the credit count too high. Status sweep: 20 resets 0.65 ns apart, from
+       3 ns before a sector's PI beat to 9 ns after it, of which 9 fall between the PI beat and its
+       status word.
+   * - in each cycle of the reset handshake
+     - all three
+     - Release sweep: 20 second resets, 0.03 ns to 8.58 ns after the first one's inputs rose,
+       0.45 ns apart, each followed by a key load, a namespace entry, a one-block part and a
+       status-only word.
+
+The steps are 0.45 ns and 0.65 ns, shorter than either clock period, so every cycle of both clocks in
+each window receives at least one reset edge. The clocks keep fixed phases, however, and the reset
+edges fall on a 50 ps grid that never meets a clock edge, so not every phase is tried. The random
+start state is that of time zero only. Later resets start from states reached by traffic. In the runs,
+the first beat after a reset was taken 4 to 21 core edges after the inputs rose, and at the earliest
+at the third core edge after the media domain left reset, which is the first edge that the
+verification constants allow.
+
+A bench built with 0.8 ns resets fails reset_core, reset_media and reset_both (an egress beat of a lost
+sector is sent after the reset, or a status word is offered at the first core edge after release). With
+1.0 ns resets all three runs pass. The runs therefore show that 2.5 ns is enough, but not how much
+shorter a reset may be.
 
 Two mutants have survived every run in the sign-off draws so far, and neither can change a port. One resets the K1
 generations to all ones instead of zero: the parks are cleared by the same reset, and a generation is
@@ -963,3 +1026,9 @@ including the k0 read at t-2, since the ports cannot show them. A further assert
 write happens while a block is in flight. The scan shift simulation through every chain and the
 four-state reset simulation (Icarus), in which no control output is unknown after reset, are scripts
 of their own and not testbench runs.
+
+The memory release no longer ships the 256x128 SRAM. The sign-off faults check plants an instance of
+fakeram_256x128 in the 256x64 SRAM wrapper of a copy of the project and runs ``make check-macros``,
+which must stop with "unknown module 'fakeram_256x128'" and pass on the unchanged copy. In the last
+run of that check on this RTL, the planted copy stopped with that error and the unchanged copy passed
+with 14 fakeram_256x64 and one fakeram7_64x256 (1 of 1 fault items passed).

@@ -107,7 +107,25 @@ module aitne_xts_tb;
   logic [47:0] status_held;
   longint egress_beats_seen;
   longint status_words_seen;
+  real last_ingress_ns;
+  real last_egress_ns;
   event egress_taken;
+
+  // edges of each clock since both reset inputs rose, and core edges since the media domain left reset
+  int core_edges_out;
+  int media_edges_out;
+  real media_out_ns;
+  int core_edges_media_out;
+  logic awaiting_first_take;
+  int first_take_count;
+  int first_take_min;
+  int first_take_max;
+  int first_take_media_min;
+  int first_take_media_max;
+
+  // a reset that offers a new packet from within the reset instead of the rest of the old one
+  logic reset_restart;
+  int restart_slot;
 
   // figures
   logic measure_period;
@@ -294,10 +312,37 @@ module aitne_xts_tb;
   // ingress monitor
   always @(posedge clk_core) begin
     core_cycles++;
+    if (!in_reset()) begin
+      core_edges_out++;
+      if (media_edges_out >= 2 && $realtime > media_out_ns)
+        core_edges_media_out++;
+    end
     if (in_reset() && ingress_ready)
       fail("ingress_ready is high while a reset is asserted");
+
+    // the core domain leaves reset at its second edge after release, and sees the media domain's
+    // release through two more flops, so the third edge of each count is the first that may transfer
+    if (!in_reset() && ingress_ready && (core_edges_out < 3 || core_edges_media_out < 3))
+      fail($sformatf("ingress_ready is high at core edge %0d after the reset inputs rose and %0d after the media domain left reset",
+                     core_edges_out, core_edges_media_out));
+    if (!in_reset() && status_valid && core_edges_out < 3)
+      fail($sformatf("status_valid is high at core edge %0d after the reset inputs rose", core_edges_out));
+
     if (ingress_valid && ingress_ready && !in_reset()) begin
       last_activity = core_cycles;
+      last_ingress_ns = $realtime;
+      if (awaiting_first_take) begin
+        awaiting_first_take = 0;
+        if (first_take_count == 0 || core_edges_out < first_take_min)
+          first_take_min = core_edges_out;
+        if (first_take_count == 0 || core_edges_out > first_take_max)
+          first_take_max = core_edges_out;
+        if (first_take_count == 0 || core_edges_media_out < first_take_media_min)
+          first_take_media_min = core_edges_media_out;
+        if (first_take_count == 0 || core_edges_media_out > first_take_media_max)
+          first_take_media_max = core_edges_media_out;
+        first_take_count++;
+      end
       model.beat(ingress_data, ingress_first, ingress_last, ingress_mark, now_ps());
     end
     if (core_cycles - last_activity > IDLE_LIMIT)
@@ -404,8 +449,15 @@ module aitne_xts_tb;
 
   // egress checker
   always @(posedge clk_media) begin
+    if (!in_reset()) begin
+      media_edges_out++;
+      if (media_edges_out == 2)
+        media_out_ns = $realtime;
+    end
     if (in_reset() && egress_valid)
       fail("egress_valid is high while a reset is asserted");
+    if (!in_reset() && egress_valid && media_edges_out < 3)
+      fail($sformatf("egress_valid is high at media edge %0d after the reset inputs rose", media_edges_out));
     if (!in_reset() && egress_pending) begin
       if (!egress_valid)
         fail("egress_valid fell before its beat was taken");
@@ -417,6 +469,7 @@ module aitne_xts_tb;
     egress_pending = 0;
     if (egress_valid && egress_ready && !in_reset()) begin
       last_activity = core_cycles;
+      last_egress_ns = $realtime;
       check_egress_beat();
       -> egress_taken;
     end else if (egress_valid && !in_reset()) begin
@@ -474,8 +527,33 @@ module aitne_xts_tb;
     clear_checkers();
     builder.queue.delete();
     builder.forget_parks();
-    dma_junk_request = 1;
+    core_edges_out = 0;
+    media_edges_out = 0;
+    core_edges_media_out = 0;
+    awaiting_first_take = 1;
+    if (reset_restart) begin
+      dma_holding = 0;
+      restart_traffic();
+    end else begin
+      dma_junk_request = 1;
+    end
+    fork
+      begin
+        #(0.01);
+        if (in_reset() && (ingress_ready || egress_valid))
+          fail($sformatf("ingress_ready %0d and egress_valid %0d 10 ps after a reset input fell", ingress_ready,
+                         egress_valid));
+      end
+    join_none
   end
+
+  // key slot, namespace entry, a one-block part and a status-only word
+  function automatic void restart_traffic();
+    builder.load_slot(restart_slot);
+    builder.namespace_entry(0, restart_slot, builder.rnd());
+    builder.write(43, 0, 0, builder.rnd(), 1);
+    builder.write(44, 0, 0, builder.rnd(), 0);
+  endfunction
 
   // scenario building blocks
   task automatic wait_core(int cycles);
@@ -984,8 +1062,14 @@ module aitne_xts_tb;
   endtask
 
   task automatic run_reset(logic core, logic media);
-    cycle_budget = 40000;
-    start_run();
+    cycle_budget = 100000;
+
+    // power-up reset of the minimum length on the run's own inputs, from whatever state the run starts in
+    rst_core_n = 1;
+    rst_media_n = 1;
+    #((core && media) ? 0.13 : core ? 0.38 : 0.23);
+    pulse_reset(core, media, RESET_NS);
+    wait_core(2);
 
     // Reset edges land 0.03 ns plus quarter steps after a media edge, which keeps them off every clock edge
     // of both clocks, so the order of events at a reset never depends on the simulator.
@@ -1022,6 +1106,180 @@ module aitne_xts_tb;
     // reset while a key load waits for the drain or is being written
     for (int step = 0; step < 4; step++)
       reset_key_load(core, media, 40 + 70 * step);
+
+    reset_egress_pending(core, media, 0.03);
+    reset_egress_pending(core, media, 0.78);
+    reset_handshake_sweep(core, media);
+    reset_fifo_sweep(core, media);
+    reset_status_sweep(core, media);
+
+    wait_idle();
+    if (first_take_count == 0)
+      fail("no ingress transfer followed a reset");
+    $display("first ingress transfer after %0d resets: core edge %0d to %0d after the reset inputs rose, %0d to %0d after the media domain left reset",
+             first_take_count, first_take_min, first_take_max, first_take_media_min, first_take_media_max);
+  endtask
+
+  // egress_ready rises inside the reset, in front of a beat that was waiting for it
+  task automatic reset_egress_pending(logic core, logic media, real delay);
+    setup_basic();
+    builder.write(42, 0, 0, builder.rnd(), 4);
+    egress_mode = 3;
+    while (!egress_valid)
+      @(posedge clk_media);
+    repeat (3) @(posedge clk_media);
+    #(delay);
+    fork
+      pulse_reset(core, media, RESET_NS);
+      begin
+        #(0.01);
+        egress_mode = 0;
+      end
+    join
+    builder.junk(3);
+  endtask
+
+  // a second reset in each cycle of the first one's release, with a header offered across both and
+  // egress_ready and status_ready random
+  task automatic reset_handshake_sweep(logic core, logic media);
+    logic second_core;
+    logic second_media;
+    egress_mode = 1;
+    egress_percent = 50;
+    status_mode = 1;
+    status_percent = 50;
+    reset_restart = 1;
+    for (int step = 0; step < 20; step++) begin
+      restart_slot = 1 + step;
+      second_core = core;
+      second_media = media;
+      if (core && media) begin
+        second_core = step % 3 != 2;
+        second_media = step % 3 != 1;
+      end
+      @(posedge clk_media);
+      #(0.03);
+      pulse_reset(core, media, RESET_NS);
+      #(0.03 + 0.45 * real'(step));
+      pulse_reset(second_core, second_media, RESET_NS);
+      wait_idle();
+    end
+    reset_restart = 0;
+    egress_mode = 0;
+    status_mode = 0;
+  endtask
+
+  task automatic wait_ingress_done();
+    do begin
+      @(posedge clk_core);
+      #(0.01);
+    end while (builder.queue.size() != 0 || dma_holding);
+  endtask
+
+  // 40 blocks against egress held low, more than the 32 credits allow, so that a credit count
+  // left too high by a reset overwrites a waiting entry
+  task automatic fill_egress_fifo(int slot);
+    builder.load_slot(slot);
+    builder.namespace_entry(0, slot, builder.rnd());
+    egress_mode = 3;
+    builder.write(40, 0, 0, builder.rnd(), 40);
+    wait_ingress_done();
+    wait_core(200);
+    egress_mode = 0;
+    wait_idle();
+  endtask
+
+  // a reset at each core and media cycle of one block's way through the fifo and back as a credit,
+  // from 20 ns before its egress beat, ahead of its exit from the ring, to 12 ns after it
+  task automatic reset_fifo_sweep(logic core, logic media);
+    real first;
+    real window;
+    real wait_ns;
+    int points;
+    int delivered;
+    longint beats;
+    fill_egress_fifo(7);
+    builder.write(41, 0, 0, builder.rnd(), 1);
+    wait_ingress_done();
+    wait_idle();
+    // the start moves in whole nanoseconds, which keeps the reset edges off both clocks' edges
+    first = 0.03 + real'($rtoi(last_egress_ns - last_ingress_ns - 20.0));
+    window = last_egress_ns - last_ingress_ns + 12.0;
+    if (first < 0.03)
+      first = 0.03;
+    points = 0;
+    delivered = 0;
+    for (real delay = first; delay < window; delay += 0.65) begin
+      fill_egress_fifo(7 + points % 20);
+      builder.write(41, 0, 0, builder.rnd(), 1);
+      beats = egress_beats_seen;
+      wait_ingress_done();
+      wait_ns = last_ingress_ns + delay - $realtime;
+      if (wait_ns < 0.0)
+        fail($sformatf("fifo sweep: reset %0.3f ns after the last ingress beat is already past", delay));
+      #(wait_ns);
+      if (core && media)
+        pulse_reset(1, 1, RESET_NS, (points % 2 == 1) ? 0.4 : 0.0);
+      else
+        pulse_reset(core, media, RESET_NS);
+      if (egress_beats_seen != beats)
+        delivered++;
+      points++;
+      wait_idle();
+    end
+    fill_egress_fifo(8);
+    $display("fifo sweep: %0d resets from %0.2f to %0.2f ns after the block's ingress beat, egress beat at %0.2f ns, %0d resets after it",
+             points, first, window, window - 12.0, delivered);
+    if (delivered == 0 || delivered == points)
+      fail("fifo sweep: the resets do not straddle the egress beat");
+  endtask
+
+  // a reset in each cycle from a sector's pi beat, through the read pointer's crossing, to its status word
+  task automatic reset_status_sweep(logic core, logic media);
+    real first;
+    real window;
+    real wait_ns;
+    int points;
+    int read_pi;
+    int sent_status;
+    longint beats;
+    longint words;
+    builder.load_slot(9);
+    builder.namespace_entry(0, 9, builder.rnd());
+    builder.write(45, 0, 0, builder.rnd(), 256);
+    wait_ingress_done();
+    wait_idle();
+    first = 0.03 + real'($rtoi(last_egress_ns - last_ingress_ns - 3.0));
+    window = last_egress_ns - last_ingress_ns + 9.0;
+    points = 0;
+    read_pi = 0;
+    sent_status = 0;
+    for (real delay = first; delay < window; delay += 0.65) begin
+      builder.load_slot(9 + points % 20);
+      builder.namespace_entry(0, 9 + points % 20, builder.rnd());
+      builder.write(45, 0, 0, builder.rnd(), 256);
+      beats = egress_beats_seen;
+      words = status_words_seen;
+      wait_ingress_done();
+      wait_ns = last_ingress_ns + delay - $realtime;
+      if (wait_ns < 0.0)
+        fail($sformatf("status sweep: reset %0.3f ns after the last ingress beat is already past", delay));
+      #(wait_ns);
+      if (core && media)
+        pulse_reset(1, 1, RESET_NS, (points % 2 == 1) ? 0.4 : 0.0);
+      else
+        pulse_reset(core, media, RESET_NS);
+      if (egress_beats_seen - beats == 257)
+        read_pi++;
+      if (status_words_seen != words)
+        sent_status++;
+      points++;
+      wait_idle();
+    end
+    $display("status sweep: %0d resets from %0.2f to %0.2f ns after the sector's last ingress beat, pi beat at %0.2f ns, %0d after it and %0d after the status word",
+             points, first, window, window - 9.0, read_pi, sent_status);
+    if (read_pi == points || sent_status == 0 || read_pi == sent_status)
+      fail("status sweep: the resets do not reach from the pi beat to the status word");
   endtask
 
   task automatic reset_key_load(logic core, logic media, int beats);
@@ -1250,6 +1508,20 @@ module aitne_xts_tb;
     worst_resume_note = "";
     egress_beats_seen = 0;
     status_words_seen = 0;
+    last_ingress_ns = 0.0;
+    last_egress_ns = 0.0;
+    core_edges_out = 0;
+    media_edges_out = 0;
+    media_out_ns = 0.0;
+    core_edges_media_out = 0;
+    awaiting_first_take = 0;
+    first_take_count = 0;
+    first_take_min = 0;
+    first_take_max = 0;
+    first_take_media_min = 0;
+    first_take_media_max = 0;
+    reset_restart = 0;
+    restart_slot = 1;
     file_mismatch = "";
     file_mismatches = 0;
     model_mismatches = 0;
