@@ -644,12 +644,18 @@ Each clock has its own tree from its pin: clk_core from the south edge across th
 the east beside the egress FIFO. Clock wires are estimated on M5 (19 ohm/um), with BUFx12 root and trunk
 buffers and BUFx8 leaf buffers driving up to 20 flops. The tree builder would put the SRAM clock pins on
 a macro tree of their own, clocked well away from the flops that talk to them, so they are taken off
-before the tree is built and each is hung on the nearest register leaf, whose buffer is sized to BUFx12.
-The SDC is read again once the tree exists, so that the port budgets count from the mean clock arrival.
+before the tree is built. Each then gets a BUFx8 leaf of its own, driven from the net that feeds the
+nearest register leaf, so that it sits at the same depth as that leaf. In run 11 the SRAM pin was added
+to the register leaf itself, sized up to BUFx12, and those leaves at stage 4's key store were the
+latest of the tree. The SDC is read again once the tree exists, so that the port budgets count from
+the mean clock arrival.
+
 After the tree, the clock pins of a leaf that lie over 60 um from its driver get a BUFx8 of their own at
-their centre: in run 11 four clk_media leaves reached the FIFO's read-pointer flops, which sit by the
-FIFO storage that they select, 140 um from their drivers, and those pins saw 179 ps of slew at TT
-against sign-off's 60 ps.
+their centre. In run 11 the placer had drawn the FIFO's read pointer and its Gray copy (11 clk_media
+flops) to x = 87 um, next to the core-side synchronizers and the credit count that read them. Their
+leaves were driven from x = 227 um, and those pins saw 179 ps of slew at TT against sign-off's 60 ps.
+Placement now holds every clk_media register in the media area (see Floorplan), so the step is a
+safeguard.
 
 .. list-table:: Clock-tree targets
    :header-rows: 1
@@ -674,8 +680,10 @@ slew limit, so clock-pin slew is judged by the sign-off's own clock check.
 Routing and ECO
 ---------------
 
-Signals are routed on M2 to M7 and clocks on M4 to M7, with a quarter of each layer's tracks left to
-the detailed router. Global-route repair keeps a 25% margin on slew and capacitance, since in run 11
+Signals are routed on M2 to M7 and clocks on M4 to M7. Global routing leaves 45% of the M2 tracks and
+35% of the M3 tracks to the detailed router, and a quarter on M4 to M7. In run 11, with a quarter on
+every layer, global routing used M2 and M3 to about half and M5 to M7 to 2% to 13%, and 38,000 of the
+47,363 violations of the router's first iteration lay on M2 and M3, where the cell pins are reached. Global-route repair keeps a 25% margin on slew and capacitance, since in run 11
 279 pins that met the slew limit on global-route parasitics missed it by up to 23% once extracted.
 The ECO stage times the routed database with extracted parasitics at SS and FF and repairs by
 threshold-voltage swaps alone: ASAP7's R, L and SL cells share one layout but for the implant layers,
@@ -726,6 +734,114 @@ below the keep-out with the egress FIFO and the clk_media tree.
 
 The staging macros, two by two, sit just east of the parser, and the context macro beside the tweak
 unit and injector. Macros are placed by script from their data-flow position, not by the macro placer.
+
+The outline was set at RTL freeze from 52% utilization of the first synthesis: 313.2 um x 156.6 um, or
+49,047 um\ :sup:`2`. The floorplan script now fixes it, and the die-area goal of the specification is
+49,050 um\ :sup:`2` at most.
+
+The media area is the part of the core below the keep-out, from 50 um west of it to the east edge
+(x = 200.6 um to 312.1 um, y = 1.1 um to 117.5 um). It holds every clk_media register (175 flops): the
+FIFO's read side, the egress port registers and the media half of the reset handshake. Before global
+placement, any clk_media register that the scan stage's placement left outside the area is moved to the
+centre of those inside and held there while the rest is placed, then released for legalization. The
+placement stage fails if a clk_media register ends outside the area. Only the six Gray wires of the
+read pointer cross from there to the core-side synchronizers, under the crossing's maximum delay.
+
+.. figure:: images/units.png
+   :width: 100%
+
+   Placement of run 12 by unit (``make units-picture``). Registers and macros are attributed by name,
+   other cells by the first registers that they drive. The keep-out is the empty north-east corner.
+
+.. list-table:: Units against the plan, placement of run 12 (centre, and the 5% to 95% range of cell
+   positions, in um)
+   :header-rows: 1
+   :widths: 18 30 22 30
+
+   * - unit
+     - plan
+     - placed at (x, y)
+     - range x, y
+   * - parser
+     - west
+     - 39, 70
+     - 3 to 120, 23 to 145
+   * - staging buffer
+     - east of the parser
+     - 43, 106
+     - 6 to 75, 62 to 152
+   * - guard checker
+     - west
+     - 23, 113
+     - 2 to 89, 71 to 135
+   * - command queue
+     - south-west
+     - 62, 39
+     - 44 to 78, 25 to 56
+   * - namespace table
+     - not placed in the plan
+     - 23, 13
+     - 4 to 41, 2 to 23
+   * - tweak unit
+     - middle, north
+     - 134, 124
+     - 114 to 147, 115 to 136
+   * - context store
+     - beside the tweak unit and injector
+     - 105, 114
+     - 29 to 131, 28 to 150
+   * - injector
+     - middle, beside stage 0
+     - 97, 79
+     - 46 to 137, 36 to 127
+   * - ring stage 0
+     - beside the injector
+     - 142, 76
+     - 100 to 173, 19 to 112
+   * - ring stage 1
+     - east of stage 0, south band
+     - 108, 34
+     - 49 to 170, 3 to 78
+   * - ring stage 2
+     - east, below the keep-out's west edge
+     - 203, 68
+     - 179 to 230, 44 to 98
+   * - ring stage 3
+     - north band
+     - 256, 66
+     - 218 to 306, 46 to 104
+   * - ring stage 4
+     - north band, back to stage 0
+     - 211, 117
+     - 163 to 283, 54 to 150
+   * - key stores (ten macros)
+     - one row along the south edge
+     - 129, 63
+     - 79 to 251, 23 to 102
+   * - ring exit and shared registers
+     - north band
+     - 161, 135
+     - 135 to 195, 72 to 153
+   * - egress assembler
+     - below the keep-out
+     - 176, 127
+     - 100 to 215, 91 to 153
+   * - egress FIFO
+     - below the keep-out
+     - 267, 94
+     - 217 to 309, 71 to 117
+   * - status unit
+     - south, west of the key row
+     - 94, 43
+     - 84 to 101, 18 to 63
+
+The front end, the injector, stage 0 and the key row are where the plan puts them, and the FIFO with
+every clk_media register is below the keep-out. The timing-driven placer does not follow the plan's
+loop for the other stages. Stages 0, 2 and 3 lie above their own key pairs (channels at about x = 125,
+208 and 251 um). Stage 1 lies south-west of stage 0, about 60 um west of its pair, and stage 4 lies with
+the exit registers in the north band, about 80 um from its pair, so their key reads cross the band as
+the registered key path allows. The egress assembler sits next to the exit registers in the north
+band, about 90 um west of the planned position, so its FIFO writes cross to the east within clk_core.
 
 .. list-table:: Pins by side
    :header-rows: 1

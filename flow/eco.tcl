@@ -117,7 +117,66 @@ proc worst {side corner} {
 
 report_eco eco-before
 
+# The drivers of the pins over their slew limit at slow, clock nets left
+# out. Pin names come from the report without the escapes that the database
+# keeps in instance names.
+proc slew_drivers {} {
+  global block
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set slash [string last "/" $name]
+    if {$slash < 0} {
+      set net [[$block findBTerm $name] getNet]
+    } else {
+      set inst_name [string range $name 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: slew report names $name, which is not in the database"
+      }
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    }
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [lsearch -exact $drivers [$driver getInst]] < 0} {
+      lappend drivers [$driver getInst]
+    }
+  }
+  return $drivers
+}
+
+# slew: each driver of a pin over its limit one flavor faster; a net too
+# long for any flavor stays over and is reported
 set swaps 0
+set slew_swapped {}
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers [slew_drivers]
+  set count 0
+  foreach inst $drivers {
+    set faster [flavor $inst -1]
+    if {$faster ne ""} {
+      $inst swapMaster $faster
+      lappend slew_swapped $inst
+      incr count
+    }
+  }
+  puts "eco: slew round $round, [llength $drivers] drivers over the limit, $count one flavor faster"
+  incr swaps $count
+  if {$count == 0} {
+    break
+  }
+}
+
 # setup: every cell of a failing path one flavor faster, for a few rounds
 for {set round 1} {$round <= 6} {incr round} {
   set paths [failing_paths max 1000]
@@ -152,7 +211,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach insts $paths {
     foreach inst $insts {
       set slower [flavor $inst 1]
-      if {$slower eq ""} {
+      if {$slower eq "" || [lsearch -exact $slew_swapped $inst] >= 0} {
         continue
       }
       set before [[$inst getMaster] getName]
@@ -175,5 +234,6 @@ for {set round 1} {$round <= 3} {incr round} {
 report_eco eco-after
 set left_setup [llength [failing_paths max 1000]]
 set left_hold [llength [failing_paths min 1000]]
-puts "eco: $swaps flavor swaps; $left_setup setup and $left_hold hold path ends still failing"
+set left_slew [llength [slew_drivers]]
+puts "eco: $swaps flavor swaps; $left_setup setup and $left_hold hold path ends and $left_slew slew drivers still failing"
 write_db $stage_dir/eco.odb
