@@ -90,7 +90,7 @@ netlist of run 11.
      - serious
      - All ten key macros in one row along the south edge, with a band of about 90 um above it at
        about 60% density.
-     - layout picture of placement 2; planned: density map
+     - placement picture by unit of run 12 (specification, Floorplan); no density map is made
    * - R9
      - The sign-off cell setting of 116,000 with a size ratio of 1.5 lets up to 174,000 cells pass.
      - serious, not adopted

@@ -2,45 +2,59 @@
 Aitne-XTS integration notes
 =====================================
 
-``aitne_xts`` is delivered as a flat hard block for ASAP7. Chip integration receives the views below,
-built by ``make views`` into ``build/views``. The functions of the ports, the packet formats and the status
-codes are given in the interface specification; this document gives what is needed to place, connect,
-time and test the block. The views in ``build/views`` were last built from the final layout of run 11,
-which is not signed off: in it scan_en drives its 15,993 scan-enable pins with no buffer tree, so its
-Liberty and SPEF show that load, and the static IR drop is 5.0% against the 3% limit. Both are fixed
-in the flow for the next run. The pin positions below are those of the floorplan, which the final
-layout keeps.
+``aitne_xts`` is delivered as a flat hard block for ASAP7. It takes host sectors on a 256-bit ingress
+stream in clk_core, encrypts them with XTS-AES-256 and sends them on a 128-bit egress stream in
+clk_media, with one status word per sector back in clk_core. The functions of the ports, the packet
+formats and the status codes are given in the interface specification. This document gives what is
+needed to place, connect, time and test the block.
+
+Views
+=====
+
+``make views`` writes the views into ``build/views`` from the final layout. The views below come from
+the final layout of run 12 (its record in runs/). The small views are also committed in ``views/``, and
+the sign-off compares them with those just built.
 
 .. list-table:: Hand-off views
    :header-rows: 1
-   :widths: 30 70
+   :widths: 32 68
 
    * - file
      - content
    * - aitne_xts.gds
-     - layout, standard cells as instances of the kit's cell GDS; the SRAM macros are empty
+     - layout, standard cells as instances of the kit's cell GDS, the SRAM macros as the kit's
        abstracts (fakeram)
    * - aitne_xts.lef
-     - abstract: outline, pins, supply straps and obstructions
-   * - aitne_xts_slow.lib, aitne_xts_fast.lib
-     - timing models at SS and FF, each written in a session with that corner alone, from the func
-       SDC without its driving cell
+     - abstract: outline, signal pins on their edges, supply straps on M9, obstructions over the
+       outline on every layer, and the fuse-bank keep-out as its own obstruction on M1 to M4
+   * - aitne_xts_slow.lib, aitne_xts_typical.lib, aitne_xts_fast.lib
+     - func-mode timing models at SS, TT and FF, each written in a session with that corner's
+       libraries alone, from the func SDC without its driving cell
+   * - aitne_xts_shift_slow.lib
+     - shift-mode timing model at SS, for timing scan at the chip level
    * - aitne_xts.v
      - scan-inserted netlist of the final layout, without fill and tap cells
-   * - aitne_xts_slow.spef, aitne_xts_fast.spef
-     - parasitics of the final layout; ASAP7 has one extraction rule set, so both files hold the same
-       extraction
+   * - aitne_xts.spef
+     - parasitics of the final layout. The ASAP7 platform has a single extraction rule set, so one
+       extraction serves every corner
    * - aitne_xts_func.sdc, aitne_xts_shift.sdc
      - the block's constraints for each mode, as read on the final layout
+   * - checksums.txt
+     - size and SHA-256 of the GDS, netlist and SPEF
+
+The SRAM macros have a typical view only, so every Liberty corner uses the same SRAM timing, with the
+doubled derate of the block's SDC. Figures that depend on the SRAM models are estimates.
 
 
 Outline and keep-out
 ====================
 
 The die is 313.2 um by 156.6 um (49,047 um2), with the core 1.08 um inside it on every side. The
-north-east corner, 62.64 um wide and 39.15 um high (x from 250.56 um, y from 117.45 um), is kept free for
-the chip's fuse bank. It holds no cell, macro, pin or wire below M5, and routing blockages on M1 to M4
-cover it. The chip may route over it on M5 and above.
+north-east corner, 62.64 um wide and 39.15 um high (x from 250.56 um, y from 117.45 um), is kept free
+for the chip's fuse bank. It holds no cell, macro or pin, and no wire below M5. The LEF obstructs every
+layer from M1 to M9 over the whole outline, because the block's grid (M7 to M9) and its own M5 and M6
+wiring cross the keep-out, and it states the keep-out again as an obstruction on M1 to M4. The chip
+must not route over the block, and must keep its own M1 to M4 routing out of the keep-out.
 
 
 Pins
@@ -80,9 +94,22 @@ edge, from the die's south-west corner, as placed by the floorplan stage.
      - 153.8
      - 156.8
 
-The supply pins are the M9 straps of the block's grid, 1.6 um wide and 21.6 um apart for each rail,
-running north to south over the whole core. VDD straps are centred at x = 8.28 um + n x 21.6 um and VSS
-straps at x = 5.08 um + n x 21.6 um (n = 0 to 14). M8 and M9 carry power only. Signals use M2 to M7.
+
+Power
+=====
+
+The supply pins are the M9 straps of the block's grid, 2.0 um wide and 10.8 um apart for each rail,
+running north to south over the whole core. VDD straps are centred at x = 10.48 um + n x 10.8 um
+(n = 0 to 27) and VSS straps at x = 5.08 um + n x 10.8 um (n = 0 to 28). M8 and M9 carry power only.
+
+The static IR-drop figure assumes one bump for each rail every 43.2 um in x (every fourth strap of the
+rail) and 50.3 um in y, fed at the M9 strap under it: VDD at x = 10.48 um + k x 43.2 um (k = 0 to 6) and
+at x = 302.08 um, VSS at x = 26.68 um + k x 43.2 um (k = 0 to 6), each at y = 28.0, 78.3 and 128.6 um.
+With ideal sources there, run 12 measured 2.87% on VDD and 2.27% on VSS at 139.6 mW (TT,
+workload activity, 3 mW per SRAM macro). The requirements allow 3% per rail in all, so the chip's drop
+from its supply to these bumps must stay within the rest: 0.13% on VDD and 0.73% on
+VSS. A chip whose bumps lie farther apart or off the straps must give the block's grid feed points at
+least as dense as these.
 
 
 Timing
@@ -92,45 +119,61 @@ Both clocks are propagated through the block's own trees. Input and output delay
 the mean clock arrival at the block's registers (``at_mean_arrival``), so the budgets below are the
 share of the period outside the block, measured from the clock edge at the registers.
 
-.. list-table::
+.. list-table:: Port budgets by mode (external delay, ns)
    :header-rows: 1
-   :widths: 30 14 14 14 28
+   :widths: 34 14 18 18 16
 
    * - ports
      - clock
-     - input max (ns)
-     - output max (ns)
-     - min delay (ns)
-   * - ingress_*
+     - func, max
+     - shift, max
+     - min
+   * - ingress_valid, ingress_first, ingress_last, ingress_data, ingress_ready
      - clk_core
      - 0.45
-     - 0.45
+     - 5.0
      - 0
-   * - status_*
+   * - status_ready, status_valid, status_data
      - clk_core
      - 0.55
-     - 0.55
+     - 5.0
      - 0
-   * - egress_*
+   * - egress_ready, egress_valid, egress_first, egress_last, egress_sector_first,
+       egress_sector_last, egress_tag, egress_data
      - clk_media
      - 0.50
-     - 0.50
+     - 5.0
      - 0
-   * - scan_in[14:0], scan_out[14:0], scan_en
+   * - scan_en, scan_in[14:0], scan_out[14:0]
      - clk_core
-     - 0.50 (func), 5.0 (shift)
-     - 0.50 (func), 5.0 (shift)
+     - 0.50
+     - 5.0
      - 0
    * - scan_in[15], scan_out[15]
      - clk_media
-     - 0.625 (func), 5.0 (shift)
-     - 0.625 (func), 5.0 (shift)
+     - 0.625
+     - 5.0
      - 0
 
-Inputs are driven by BUFx4_ASAP7_75t_R and outputs see 5 fF. The models in the Liberty files carry the
-block's own clock insertion delay. The chip's tree should reach clk_core and clk_media so that the
-block's registers are clocked with the chip's registers that talk to them, taking the insertion delay in
-the table of clock figures into account.
+Inputs are driven by BUFx4_ASAP7_75t_R and outputs see 5 fF. The timing models carry the block's own
+clock insertion delay.
+
+.. list-table:: Clock trees of run 12 (extracted parasitics)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - clk_core
+     - clk_media
+   * - insertion at SS, mean / latest
+     - 363.1 / 444.3 ps
+     - 129.7 / 175.6 ps
+   * - skew at SS / FF
+     - 114.3 / 86.6 ps
+     - 50.7 / 34.6 ps
+
+The chip's tree should reach clk_core and clk_media so that the block's registers are clocked with the
+chip's registers that talk to them, allowing for the insertion delays above.
 
 
 Clocks and resets
@@ -138,41 +181,88 @@ Clocks and resets
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 70
+   :widths: 18 14 68
 
    * - port
      - period
      - notes
    * - clk_core
      - 1.000 ns
-     - functional clock; 10 ns in scan test
+     - functional clock, 10 ns in scan test
    * - clk_media
      - 1.250 ns
-     - asynchronous to clk_core; 10 ns in scan test
+     - asynchronous to clk_core, 10 ns in scan test
    * - rst_core_n, rst_media_n
      - async
-     - active low, at least 2.5 ns; either one resets both domains
+     - active low, at least 2.5 ns long, either one resets both domains
 
 The clocks cross inside the block only through the egress FIFO's Gray pointers and the media reset
 state, each through a two-flop synchronizer. The reset ports clear the two reset synchronizers
 asynchronously and are bounded by a maximum delay of 1 ns with no hold check, so the chip may drive
-them from any clock or none.
+them from any clock or none. The 2.5 ns minimum is derived for the functional periods (one core and one
+media period, 2.25 ns, with a margin) in the specification's section on the minimum reset length.
 
 
 Scan
 ====
 
-Scan test runs at 100 MHz on both clocks, with scan_en high for shift. There are 16 chains: chains 0 to
-14 are clocked by clk_core and chain 15 by clk_media. Each chain starts at scan_in[i] and ends at
-scan_out[i]. The scan flops (SDFHx*) have only an inverted output, so each chain inverts between
-flops: a bit shifted in through k flops arrives at scan_out[i] inverted if k is odd. The reset
-synchronizers are not on any chain. scan_en must be low in functional mode; it also enables every
-integrated clock gate (ICG test enable), so that all flops shift.
+Scan test runs at 100 MHz on both clocks, with scan_en high for shift. Each chain starts at scan_in[i]
+and ends at scan_out[i]. The scan flops (SDFHx*) have only an inverted output, so a chain inverts when
+its length is odd. The reset synchronizers are on no chain.
+
+.. list-table:: Chains of run 12 (``make check-scan`` on the final netlist)
+   :header-rows: 1
+   :widths: 25 20 25 30
+
+   * - chains
+     - clock
+     - flops each
+     - scan_out after k shifts
+   * - 0 to 2, 4 to 6, 8 to 10, 12, 13
+     - clk_core
+     - 1,048
+     - true
+   * - 3, 7, 11, 14
+     - clk_core
+     - 1,049
+     - inverted
+   * - 15
+     - clk_media
+     - 173
+     - inverted
+
+scan_en must be low in functional mode. It also enables every integrated clock gate (ICG test enable),
+so that all flops shift. It reaches its 15,993 scan-enable pins through a port buffer and a buffer
+tree built at placement, and shift-mode setup at SS is met with 513 ps to spare (run 12). Its tree is
+not repaired again at global routing, and 27 scan-enable pins in the ring exceed the slew limit by up
+to 60 ps at SS (see the open items in the README).
+
+
+What the DMA and the media write buffer must do
+===============================================
+
+The interface specification gives the packets and the port rules. The points below are those that
+the neighbouring blocks most often get wrong.
+
+- After either reset the block discards ingress beats until one with ingress_first, so the DMA must
+  start again with a packet header. Keys and namespace entries are unloaded by every reset and must be
+  loaded again before the first write command.
+- An offered ingress beat must stay on the port unchanged until it is taken. ingress_ready is low
+  during reset and until both domains are out of it.
+- Every egress beat carries its command tag (egress_tag) and the part markers (egress_first,
+  egress_last, egress_sector_first, egress_sector_last). A sector split across commands arrives as
+  several parts in command order, and only the last part carries the PI beat. The media write buffer
+  must assemble a sector from its parts and drop a part cut short by a reset (a part without its
+  egress_last).
+- egress_valid falls as soon as either reset input falls, so a beat offered at that edge is not taken.
+- The status word gives the tag, the code and the drive LBA. Sectors with codes 1 to 5 are still sent
+  on egress, with the new guard inverted. Codes 6 to 8 come as status-only words, with a drive LBA of
+  0 and no egress beats. One word is sent for each sector, after the media side has taken its PI beat.
 
 
 Key store
 =========
 
-The 32 key slots live in the ten key macros of the round ring, a pair per stage. Their memory map is given
-in the key-store memory map document. Keys are written only through configuration packets on the ingress
-port; no test or debug path reads them out.
+The 32 key slots live in the ten key macros of the round ring, two per stage. Their memory map is given
+in the key-store memory map document. Keys are written only through configuration packets on the
+ingress port, and no test or debug path reads them out.

@@ -863,12 +863,20 @@ has M1 and M2 followpins, M5 and M6 straps, sparse M7 straps and M8 and M9 strap
 counts 3 mW, and the static drop must stay at or below 3% per rail. SLVT cells are at most 32% of the
 cells.
 
-The drop is judged with each rail fed at its bumps, 50 um apart in each direction, one feed point on
-the M9 strap under each bump (``[power]`` in the sign-off configuration). Run 11 measured 5.0% on VDD
-and 4.6% on VSS at 140 mW, worst at the staging SRAMs, with a median of 3.1% at the cell pins, so the
-grid as built misses the limit over the whole core. A grid study on that placement (``make
-ir-study``) chose the next grid: M8 and M9 straps 2.0 um wide (the LEF's widest) and M7, M8 and M9
-pairs every 10.8 um instead of 21.6 um, about 2% on both rails by the study's scale.
+The drop is judged with each rail fed at its bumps, 43.2 um apart in x and 50.3 um in y, one feed
+point on the M9 strap under each bump (``[power]`` in the sign-off configuration). Run 11 measured 5.0%
+on VDD and 4.6% on VSS at 140 mW with M7 to M9 straps 21.6 um apart and M8 and M9 straps 1.6 um wide,
+with a median of 3.1% at the cell pins, so that grid missed the limit over the whole core. A grid study
+on that placement (``make ir-study``) chose the grid that is built now: M8 and M9 straps 2.0 um wide
+(the widest that pdngen allows there) and M7, M8 and M9 pairs every 10.8 um. Run 12 measured 2.87% on
+VDD and 2.27% on VSS at 139.6 mW with it, worst at stage 2's key registers on the south edge (VDD) and
+at the staging SRAMs (VSS).
+
+.. figure:: images/ir_drop.png
+   :width: 100%
+
+   Static drop of run 12 (``make ir-map``), VDD left and VSS right, worst drop in each 1 um square
+   from 0 (blue) to the 3% limit (red). Black squares hold no cell supply pin.
 
 
 Timing budgets
@@ -1145,6 +1153,6 @@ of their own and not testbench runs.
 
 The memory release no longer ships the 256x128 SRAM. The sign-off faults check plants an instance of
 fakeram_256x128 in the 256x64 SRAM wrapper of a copy of the project and runs ``make check-macros``,
-which must stop with "unknown module 'fakeram_256x128'" and pass on the unchanged copy. In the last
-run of that check on this RTL, the planted copy stopped with that error and the unchanged copy passed
-with 14 fakeram_256x64 and one fakeram7_64x256 (1 of 1 fault items passed).
+which must stop with "unknown module 'fakeram_256x128'" and pass on the unchanged copy. In run 12's
+sign-off the planted copy stopped with that error and the unchanged copy passed with 14
+fakeram_256x64 and one fakeram7_64x256 (1 of 1 fault items passed).

@@ -34,7 +34,7 @@ proc scan_free {free} {
 # The cells of the failing paths: setup at slow, hold at slow and fast, in
 # func mode and with scan_en free. Path ends are read out at once, since any
 # change of the design or the constraints invalidates them.
-proc failing_paths {side limit} {
+proc failing_paths {side limit {margin 0}} {
   set paths {}
   if {$side eq "max"} {
     set checks {{0 slow}}
@@ -46,7 +46,7 @@ proc failing_paths {side limit} {
     scan_free $free
     foreach end [sta::find_timing_paths -path_delay $side -corner $corner \
                    -group_path_count $limit -endpoint_path_count 1 -sort_by_slack] {
-      if {[$end slack] >= 0} {
+      if {[$end slack] >= $margin} {
         break
       }
       lappend paths [path_insts $end]
@@ -200,10 +200,13 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 
-# hold: on each failing path, cells one flavor slower, kept only where setup
-# at slow stays met through them
+# hold: on each path under the margin, cells one flavor slower, kept only
+# where setup at slow stays met through them. Run 12's sign-off read hold
+# 2.3 ps worse at FF than this stage's own extraction (scan_in[12] to a FIFO
+# flop's SI pin, -1.3 ps against +1.0 ps), so paths under 5 ps are repaired.
+set hold_margin 5e-12
 for {set round 1} {$round <= 3} {incr round} {
-  set paths [failing_paths min 1000]
+  set paths [failing_paths min 1000 $hold_margin]
   if {[llength $paths] == 0} {
     break
   }

@@ -105,3 +105,11 @@ database.
      - 0
      - 0 router markers, 0 judged DRC markers
      - 27,136
+   * - 12 closure run: media area, new grid, layer adjustments, VT-swap ECO with slew and hold margin
+     - final layout, GDS, hand-off views, ``signoff run`` in both modes (``SIGNOFF OPEN``)
+     - +1.8 (sign-off, func, SS); shift mode +513
+     - 0
+     - +4.4
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 27,146 (global route)

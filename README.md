@@ -11,65 +11,66 @@ the memory release that no longer ships the 256x128 SRAM.
 
 ![layout](doc/images/layout.png)
 
-The final routed layout of run 11 (`runs/11_routing_2.rst`), made by `make picture`: cells in
-green, SRAM macros in pale green, signal wires on M2 (red) to M4 (blue) and above; the empty
+The final routed layout of run 12 (`runs/12_routing_3.rst`), made by `make picture`: cells in
+green, SRAM macros in pale green, signal wires on M2 (red) to M4 (blue) and above. The empty
 north-east corner is the fuse-bank keep-out.
 
 ## Status
 
-The design is **not signed off**. The first whole `signoff run` (run 11, flow of commit `292874e`
-after global routing, global route and earlier stages of `874f9cc`, RTL of the freeze `21cc135`)
-ended `SIGNOFF FAIL`, only because thirteen rows of `signoff/pending` written before a routed layout
-existed had nothing left to cover. Four checks stay open, each with its figure in `signoff/pending`:
-shift-mode setup and the electrical limits, both from an unbuffered scan_en net; clock-pin slew at
-23 clk_media pins; and static IR drop. Func mode meets setup and hold at every corner with extracted
-parasitics, and routing, DRC, LVS, the logic checks and the bench pass. The fixes for the open
-items are in the flow scripts but have not run yet: they need the flow again from placement, and the
-grid change is still to be sized. Figures come from the runs named in the last column.
+The design is **not signed off**. The last whole `signoff run` (run 12, `signoff run --record` on the final layout ended `SIGNOFF OPEN`) leaves one
+check open, the slew limit at 87 pins on three nets, and the own clock-tree check misses its skew
+target (114 ps at SS for 100), both listed in `signoff/pending` with their cause.
+Func and shift timing, the clock checks, static IR drop, routing, DRC, LVS, the logic checks and the
+bench pass. Figures come from the runs named in the last column. Run 12 is the flow of commit
+`a1b8a2b` through detailed routing and the ECO stage and views of this commit, on the RTL of the
+freeze `21cc135`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained sector period, core cycles | 900 | 772 (771 by design) | run 11, bench `workload` |
-| resume latency, core cycles | 6 | 5 | run 11, bench `split`, `split_third` |
-| SRAM macros, none 256x128 | 15 planned | 14 fakeram_256x64, 1 fakeram7_64x256 | `make check-macros` |
-| cells (planned ceiling 116,000, size check 1.5x) | 174,000 | 105,971 after synthesis | run 11 (`size`) |
-| setup WNS, func, SS / TT / FF | 0 | +4.0 / +143.5 / +207.4 ps | run 11 (`slack`) |
-| hold WNS, func, SS / TT / FF | 0 | +15.5 / +10.1 / +0.5 ps | run 11 (`slack`) |
-| setup WNS, shift, SS | 0 | **-188 ns** (scan_en unbuffered, 15,993 endpoints) | run 11 (`slack`) |
-| hold WNS, shift, SS / FF | 0 | +15.5 / +0.5 ps | run 11 (`slack`) |
-| port skew at SS, clk_core / clk_media | 50 / 62.5 ps | 36.5 / 46.3 ps | run 11 (`clocks`) |
-| clock-pin slew at TT | 60 ps | **179 ps** at 23 clk_media pins | run 11 (`clocks`) |
-| slew, capacitance | Liberty's | **16,272 pins over slew** (all but 279 on scan_en), scan_en 19,250 fF | run 11 (`electrical`) |
-| clock insertion at SS, clk_core / clk_media (own target) | 450 / 300 ps | 415 / 244 ps | run 11 (`make check-clock-tree`) |
-| clock skew at SS and FF (own target) | 100 ps | clk_core 90 / 73 ps, clk_media 58 / 55 ps | run 11 (`make check-clock-tree`) |
-| router markers, opens, shorts | 0 | 0, 0, 0 | run 11 (`routing`) |
-| DRC (ASAP7: no rule beyond a stock block's) | 0 | 0 judged markers, 258 rules, 103 of 512 windows | run 11 (`drc`) |
-| LVS (opens, shorts, ports, wells) | 0 | 0 | run 11 (`lvs`) |
-| antennas | 0 | none (the kit has no antenna rules) | run 11 (`antenna`) |
-| power, workload at TT, 3 mW per SRAM | reported | 140 mW (an estimate: the SRAM models are typical only) | run 11 (`power`) |
-| static IR drop per rail | 3% | **5.0% VDD, 4.6% VSS** | run 11 (`ir`) |
-| utilization | 52% at floorplan | 52.06% (56.49% on the final layout, fill left out) | run 11 (`check_floorplan.py`) |
-| outline | 2:1 | 313.2 x 156.6 um (49,047 um2) | floorplan |
-| keep-out, north-east, 1/5 x 1/4 | no cell, macro or wire below M5 in it | none inside | run 11 (`check_floorplan.py`) |
-| pin sides | ingress west, egress east, status south | all on their sides | run 11 |
-| signal layers | M1 to M7, M8 and M9 power only | no signal above M7, supply pins on M9 | run 11 (`routing`, `check_floorplan.py`) |
-| SLVT share of cells | 32% | 4.0% of 111,637 cells | run 11 (`check_floorplan.py`) |
-| scan chains | 16 (15 core, 1 media) | 16, 173 to 1,049 flops, all 15,897 shift on the final netlist | run 11 (`make check-scan`) |
-| control outputs known after reset | all | all, RTL and final netlist | run 11 (`make check-reset`) |
-| crossings, equiv, rtl, structure, gatesim | pass | pass on the final netlist (gatesim also on the synthesized one) | run 11 |
-| mutants caught, all / control | 85% / 70% | 100% (30 of 30) / 95% (19 of 20) | run 11 (`mutants`) |
-| coverage, lines / branches | 90% / 90% | 100% / 100% (1,216 lines, 728 branches) | run 11 (`coverage`) |
+| sustained sector period, core cycles | 900 | 772 (771 by design) | run 12, bench `workload` |
+| resume latency, core cycles | 6 | 5 | run 12, bench `split`, `split_third` |
+| SRAM macros, none 256x128 | 15 planned | 14 fakeram_256x64, 1 fakeram7_64x256 | run 12 (`macros`, `faults`) |
+| cells (planned 116,000, size check 1.5x) | 174,000 | 94,740 without buffers and ties | run 12 (`size`) |
+| die area | 49,050 um2 | 313.2 x 156.6 um = 49,047 um2 | run 12 (`goals`) |
+| setup WNS, func, SS / TT / FF | 0 | +1.8 / +132.4 / +186.2 ps | run 12 (`slack`) |
+| hold WNS, func, SS / TT / FF | 0 | +13.3 / +12.1 / +4.4 ps | run 12 (`slack`) |
+| setup WNS, shift, SS / TT / FF | 0 | +513 / +652 / +734 ps (run 11: -188 ns) | run 12 (`slack`) |
+| hold WNS, shift, SS / FF | 0 | +13.3 / +4.4 ps | run 12 (`slack`) |
+| port skew at SS, clk_core / clk_media | 50 / 62.5 ps | 17.9 / 45.9 ps | run 12 (`clocks`) |
+| clock-pin slew at TT | 60 ps | 43.5 ps, 0 of 15,901 pins over (run 11: 179 ps) | run 12 (`clocks`) |
+| slew at SS | 320 ps | **87 pins over, worst 380 ps (96 at FF)** | run 12 (`electrical`) |
+| capacitance, fanout, port buffers | Liberty's | met | run 12 (`electrical`) |
+| clock insertion at SS, clk_core / clk_media (own target) | 450 / 300 ps | 444.3 / 175.6 ps | run 12 (`make check-clock-tree`) |
+| clock skew at SS / FF (own target) | 100 ps | **clk_core 114.3** / 86.6 ps, clk_media 50.7 / 34.6 ps | run 12 (`make check-clock-tree`) |
+| router markers, opens, shorts | 0 | 0, 0, 0 | run 12 (`routing`) |
+| DRC (ASAP7: no rule beyond a stock block's) | 0 | 0 judged markers, 258 rules | run 12 (`drc`) |
+| LVS (opens, shorts, ports, wells) | 0 | 0 | run 12 (`lvs`) |
+| antennas | 0 | none (the kit has no antenna rules) | run 12 (`antenna`) |
+| power, workload at TT, 3 mW per SRAM | reported | 139.6 mW (an estimate: the SRAM models are typical only) | run 12 (`power`) |
+| static IR drop per rail | 3% | 2.87% VDD, 2.27% VSS (run 11: 5.0%, 4.6%) | run 12 (`ir`) |
+| utilization | 52% at floorplan | 52.06% (56.51% on the final layout, fill left out) | run 12 (`check_floorplan.py`) |
+| keep-out, north-east, 1/5 x 1/4 | no cell, macro or wire below M5 in it | none inside | run 12 (`check_floorplan.py`) |
+| pin sides | ingress west, egress east, status south | all on their sides | run 12 (`check_floorplan.py`) |
+| signal layers | M1 to M7, M8 and M9 power only | no signal above M7, supply pins on M9 | run 12 (`routing`, `check_floorplan.py`) |
+| SLVT share of cells | 32% | 3.9% of 111,685 cells | run 12 (`check_floorplan.py`) |
+| scan chains | 16 (15 core, 1 media) | 16, 173 to 1,049 flops, all 15,897 shift on the final netlist | run 12 (`make check-scan`) |
+| control outputs known after reset | all | all, RTL and final netlist | run 12 (`make check-reset`) |
+| crossings, equiv, rtl, structure, gatesim | pass | pass on the final netlist (gatesim also on the synthesized one) | run 12 |
+| mutants caught, all / control | 85% / 70% | 100% (30 of 30) / 95% (19 of 20) | run 12 (`mutants`) |
+| coverage, lines / branches | 90% / 90% | 100% / 100% (1,216 lines, 728 branches) | run 12 (`coverage`) |
 
 What is closed: the function (bench, coverage, mutants), the memory release, the constraints by mode,
-func-mode timing at every corner on extracted parasitics, routing, DRC and LVS of the final layout,
-the logic checks on the final netlist, the hand-off views (`make views`), and the floorplan, scan and
-SLVT targets. What is open: shift-mode setup and the electrical limits (scan_en gets its buffer tree
-in the placement stage from now on), 279 other slew misses (global-route repair now keeps a margin),
-clock-pin slew on clk_media (far sinks now get their own buffer after the tree), and IR drop (a grid
-study on run 11's placement chose wider and denser M7 to M9 straps, about 2% by its scale). The next run starts with `make signoff` from a clean build.
+timing in both modes at every corner on extracted parasitics, the clock checks, static IR drop with
+the wider grid, routing, DRC and LVS of the final layout, the logic checks on the final netlist, the
+hand-off views (`make views`, committed small views in `views/`), and the floorplan, scan and SLVT
+targets. What is open: 87 pins over the slew limit on three placement-buffer nets whose drivers are
+already SLVT. 27 of them are scan-enable pins, because global-route repair passes over the scan_en
+tree while the func SDC holds scan_en by case analysis. The fix needs the flow again from global
+routing. clk_core's skew misses the own target of 100 ps by one late branch of the tree. The release
+bars (`signoff run --release`) are not met while these rows are open.
 
-The RTL is frozen at commit `21cc135` (die 313.2 x 156.6 um, 49,047 um2, from the 52% utilization of
-the first synthesis). Coverage is part of CI from the freeze on.
+The RTL is frozen at commit `21cc135`, and the outline is fixed in the floorplan script. Coverage is
+part of CI from the freeze on.
 
 ## Tools
 
@@ -84,7 +85,7 @@ Icarus Verilog, GNU make and Python 3 with pytest and cryptography (the model's 
 | `bash .ci/run` | the test command: installs what it needs, then `make ci` |
 | `make ci` | model tests, `signoff run --only lock,design,bench,coverage,mutants,faults`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make signoff` | every result from a clean checkout: the flow to GDS, the hand-off views, the whole `signoff run` and the own checks of the final layout |
-| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty for SS and FF, netlist, SPEF, SDC for each mode (`doc/integration.rst`) |
+| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty for func mode at SS, TT and FF and for shift mode at SS, netlist, SPEF, SDC for each mode and checksums (`doc/integration.rst`); the small ones are committed in `views/` |
 | `python3 -m pytest model` | reference model and its known-answer tests |
 | `make check-macros` | elaborates the RTL against the release's macros; fails on a withdrawn shape |
 | `make synth floorplan macros pdn scan place cts grt route eco final gds` | the flow stage by stage; each stage saves `build/flow/STAGE.odb` and reruns only when its inputs change |
@@ -94,6 +95,8 @@ Icarus Verilog, GNU make and Python 3 with pytest and cryptography (the model's 
 | `make report` | worst paths, slack summary and threshold-voltage share of a stage |
 | `make ir-study IR_VARIANT=...` | static IR-drop study of a grid variant on a placed database (a diagnosis, not sign-off) |
 | `make picture` | the layout picture from the final database |
+| `make units-picture` | the placement picture by unit, with a table of where each unit landed |
+| `make ir-map` | the static IR-drop map from the last sign-off run's voltages |
 | `signoff run signoff/aitne_xts.toml --only bench --out build/signoff_bench` | the testbench on the RTL |
 
 `build/` holds every generated file and is not committed. It can be a link to a cache folder.
@@ -112,5 +115,6 @@ Icarus Verilog, GNU make and Python 3 with pytest and cryptography (the model's 
 | `flow/` | ORFS settings and the own stages, floorplan to hand-off views |
 | `scripts/` | own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `views/` | the small hand-off views (LEF, Liberty, SDC), generated by `make views` and compared by the sign-off |
 | `doc/` | specification, interface, integration notes, key-store map, review table |
 | `runs/` | the run table and a record of each run that decided something |
