@@ -29,7 +29,12 @@ report_clock_slacks grt-before-repair
 # routed run met the slew limit on global-route parasitics and then missed it
 # at 279 pins at SS with extracted ones, by up to 23% (393 ps for 320), so
 # slew and capacitance are repaired here with a margin of 25%.
+# scan_en is freed again, as at placement: with the func SDC's case analysis
+# repair passes over its tree, and in run 12 27 of its pins ended over the
+# slew limit once extracted.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 25 -cap_margin 25
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/grt_congestion_design.rpt
