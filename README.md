@@ -22,7 +22,7 @@ check open, the slew limit at 87 pins on three nets, and the own clock-tree chec
 target (114 ps at SS for 100), both listed in `signoff/pending` with their cause.
 Func and shift timing, the clock checks, static IR drop, routing, DRC, LVS, the logic checks and the
 bench pass. Figures come from the runs named in the last column. Run 12 is the flow of commit
-`a1b8a2b` through detailed routing and the ECO stage and views of this commit, on the RTL of the
+`a1b8a2b` through detailed routing and the ECO stage and views of `7befc68`, on the RTL of the
 freeze `21cc135`.
 
 | target | limit | measured | run |
