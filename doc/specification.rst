@@ -683,7 +683,9 @@ Routing and ECO
 Signals are routed on M2 to M7 and clocks on M4 to M7. Global routing leaves 45% of the M2 tracks and
 35% of the M3 tracks to the detailed router, and a quarter on M4 to M7. In run 11, with a quarter on
 every layer, global routing used M2 and M3 to about half and M5 to M7 to 2% to 13%, and 38,000 of the
-47,363 violations of the router's first iteration lay on M2 and M3, where the cell pins are reached. Global-route repair keeps a 25% margin on slew and capacitance, since in run 11
+47,363 violations of the router's first iteration lay on M2 and M3, where the cell pins are reached.
+Global-route repair frees scan_en as placement does, and keeps a 25% margin on slew and capacitance,
+since in run 11
 279 pins that met the slew limit on global-route parasitics missed it by up to 23% once extracted.
 The ECO stage times the routed database with extracted parasitics at SS and FF and repairs by
 threshold-voltage swaps alone: ASAP7's R, L and SL cells share one layout but for the implant layers,
