@@ -689,7 +689,9 @@ since in run 11
 279 pins that met the slew limit on global-route parasitics missed it by up to 23% once extracted.
 The ECO stage times the routed database with extracted parasitics at SS and FF and repairs by
 threshold-voltage swaps alone: ASAP7's R, L and SL cells share one layout but for the implant layers,
-so a swap moves no pin and needs no routing. A repair that added cells and routed their nets again
+so a swap moves no pin and needs no routing. The stage first moves the driver of each pin over its slew limit one flavor
+faster, then repairs setup, then hold on every path under 5 ps, since run 12's sign-off read hold 2.3 ps
+worse than the stage's own extraction. A repair that added cells and routed their nets again
 stopped on pins without access points next to the new cells (run 11).
 
 Hierarchy
