@@ -28,12 +28,16 @@ report_clock_slacks grt-before-repair
 # change is legalized and its nets routed again incrementally. The first
 # routed run met the slew limit on global-route parasitics and then missed it
 # at 279 pins at SS with extracted ones, by up to 23% (393 ps for 320), so
-# slew and capacitance are repaired here with a margin of 25%.
+# run 12 repaired slew and capacitance here with a margin of 25%. There one
+# logic net (a BUFx10 to 103 pins) met that margin's 240 ps on global-route
+# parasitics and read 333 ps at sign-off, even after the ECO stage had
+# swapped its driver to SLVT: the estimate missed by at least 39%. Slew is
+# therefore repaired with a margin of 40% (192 ps), capacitance still 25%.
 # scan_en is freed again, as at placement: with the func SDC's case analysis
 # repair passes over its tree, and in run 12 27 of its pins ended over the
 # slew limit once extracted.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 25 -cap_margin 25
+repair_design -slew_margin 40 -cap_margin 25
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
