@@ -117,6 +117,122 @@ proc worst {side corner} {
 
 report_eco eco-before
 
+# Clock balance. Run 12's routed tree reached clk_core's register and SRAM
+# clock pins from 330 to 444 ps at SS, 114 ps of skew against the
+# specification's own target of 100: one level-6 branch (at stage 4's key
+# store, x = 290 um) came 60 ps after the median, and the gated FIFO entry
+# clocks were the earliest. Each clock-tree buffer (or inverter) whose sinks
+# all arrive late is swapped one flavor faster, and each whose sinks all
+# arrive early one flavor slower, so a whole late or early branch moves and
+# no shared trunk buffer does. Late is after the earliest sink plus the
+# goal, early before the latest sink minus the goal; the goal keeps 10 ps
+# of the target in hand. Clock gates are already R and are left alone.
+set skew_goal 90e-12
+proc clock_skew {clock} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+    lappend times [list [dict get $corners slow] $pin]
+  }
+  return [lsort -real -index 0 $times]
+}
+
+# the clock-tree buffers and inverters above a sink pin, nearest first
+proc tree_cells {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set input [$inst findITerm A]
+    } else {
+      break
+    }
+    lappend cells $inst
+    set net [$input getNet]
+  }
+  return $cells
+}
+
+# One side of the balance: every tree cell whose sinks all arrive after the
+# earliest sink plus the goal (late) goes one flavor faster, or every one
+# whose sinks all arrive before the latest sink minus the goal (early) one
+# flavor slower. Returns the number of cells swapped.
+proc balance_side {clock goal side} {
+  set times [clock_skew $clock]
+  set low [lindex $times 0 0]
+  set high [lindex $times end 0]
+  set count {}
+  foreach entry $times {
+    lassign $entry time pin
+    if {$side eq "late"} {
+      set marked [expr {$time > $low + $goal}]
+    } else {
+      set marked [expr {$time < $high - $goal}]
+    }
+    foreach inst [tree_cells [sta::sta_to_db_pin $pin]] {
+      dict update count $inst c {
+        if {![info exists c]} { set c {0 0} }
+        lassign $c total m
+        set c [list [incr total] [expr {$m + $marked}]]
+      }
+    }
+  }
+  set swapped 0
+  dict for {inst c} $count {
+    lassign $c total m
+    if {$m < $total || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set master [flavor $inst [expr {$side eq "late" ? -1 : 1}]]
+    if {$master ne ""} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
+proc skew_ps {clock} {
+  set times [clock_skew $clock]
+  return [expr {([lindex $times end 0] - [lindex $times 0 0]) * 1e12}]
+}
+
+# The late side first, then the early side, mostly the gated FIFO entry
+# clocks, against the latest sink that remains. Tried on run 12's routed
+# database: both sides at once against the first measurement slowed 195
+# cells and brought 1,366 hold path ends under the 5 ps margin, 30 of which
+# stayed under it. In turn, 12 late cells took the skew from 114.3 to
+# 100.8 ps and 67 early ones to 92.9 ps; the hold step then swapped 62
+# cells for 76 path ends, and left hold at 5.2 ps (FF) and setup at 1.8 ps.
+proc balance_clock {clock goal} {
+  set before [skew_ps $clock]
+  set faster 0
+  set slower 0
+  if {$before > $goal * 1e12} {
+    set faster [balance_side $clock $goal late]
+  }
+  set middle [skew_ps $clock]
+  if {$middle > $goal * 1e12} {
+    set slower [balance_side $clock $goal early]
+  }
+  set after [skew_ps $clock]
+  puts [format "eco: %s skew at slow %.1f ps, %d late tree cells one flavor faster (%.1f ps), %d early ones slower (%.1f ps)" \
+    $clock $before $faster $middle $slower $after]
+  return [expr {$faster + $slower}]
+}
+
+set swaps 0
+foreach clock {clk_core clk_media} {
+  incr swaps [balance_clock $clock $skew_goal]
+}
+
 # The drivers of the pins over their slew limit at slow, clock nets left
 # out. Pin names come from the report without the escapes that the database
 # keeps in instance names.
@@ -157,7 +273,6 @@ proc slew_drivers {} {
 
 # slew: each driver of a pin over its limit one flavor faster; a net too
 # long for any flavor stays over and is reported
-set swaps 0
 set slew_swapped {}
 for {set round 1} {$round <= 3} {incr round} {
   set drivers [slew_drivers]
