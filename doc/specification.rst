@@ -684,14 +684,21 @@ Signals are routed on M2 to M7 and clocks on M4 to M7. Global routing leaves 45%
 35% of the M3 tracks to the detailed router, and a quarter on M4 to M7. In run 11, with a quarter on
 every layer, global routing used M2 and M3 to about half and M5 to M7 to 2% to 13%, and 38,000 of the
 47,363 violations of the router's first iteration lay on M2 and M3, where the cell pins are reached.
-Global-route repair frees scan_en as placement does, and keeps a 25% margin on slew and capacitance,
-since in run 11
-279 pins that met the slew limit on global-route parasitics missed it by up to 23% once extracted.
+Global-route repair frees scan_en as placement does. It keeps a margin of 25% on capacitance and of
+40% on slew (192 ps for the limit of 320 ps): in run 11, 279 pins that met the slew limit on
+global-route parasitics missed it by up to 23% once extracted, and in run 12 one logic net (a BUFx10
+to 103 pins) met the 25% margin there and read 333 ps at sign-off with its driver already swapped to
+SLVT.
 The ECO stage times the routed database with extracted parasitics at SS and FF and repairs by
 threshold-voltage swaps alone: ASAP7's R, L and SL cells share one layout but for the implant layers,
-so a swap moves no pin and needs no routing. The stage first moves the driver of each pin over its slew limit one flavor
-faster, then repairs setup, then hold on every path under 5 ps, since run 12's sign-off read hold 2.3 ps
-worse than the stage's own extraction. A repair that added cells and routed their nets again
+so a swap moves no pin and needs no routing. The stage first balances each clock tree: every tree
+buffer whose sinks all arrive more than 90 ps after the earliest sink goes one flavor faster, and
+then every one whose sinks all arrive more than 90 ps before the latest one goes one flavor slower,
+so that whole branches move and no shared buffer does (90 ps keeps 10 ps of the skew target in
+hand). Tried on run 12's routed database, this took clk_core's skew at SS from 114.3 to 92.9 ps with
+12 faster and 67 slower buffers. The stage then moves the driver of each pin over its slew limit one
+flavor faster, repairs setup, then hold on every path under 5 ps, since run 12's sign-off read hold
+2.3 ps worse than the stage's own extraction. A repair that added cells and routed their nets again
 stopped on pins without access points next to the new cells (run 11).
 
 Hierarchy
