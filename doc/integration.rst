@@ -12,7 +12,7 @@ Views
 =====
 
 ``make views`` writes the views into ``build/views`` from the final layout. The views below come from
-the final layout of run 12 (its record in runs/). The small views are also committed in ``views/``, and
+the final layout of run 13 (its record in runs/). The small views are also committed in ``views/``, and
 the sign-off compares them with those just built.
 
 .. list-table:: Hand-off views
@@ -158,7 +158,7 @@ share of the period outside the block, measured from the clock edge at the regis
 Inputs are driven by BUFx4_ASAP7_75t_R and outputs see 5 fF. The timing models carry the block's own
 clock insertion delay.
 
-.. list-table:: Clock trees of run 12 (extracted parasitics)
+.. list-table:: Clock trees of run 13 (extracted parasitics, ``make check-clock-tree``)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -166,11 +166,11 @@ clock insertion delay.
      - clk_core
      - clk_media
    * - insertion at SS, mean / latest
-     - 363.1 / 444.3 ps
-     - 129.7 / 175.6 ps
+     - 363.6 / 428.8 ps
+     - 129.2 / 175.2 ps
    * - skew at SS / FF
-     - 114.3 / 86.6 ps
-     - 50.7 / 34.6 ps
+     - 90.9 / 76.0 ps
+     - 51.0 / 34.8 ps
 
 The chip's tree should reach clk_core and clk_media so that the block's registers are clocked with the
 chip's registers that talk to them, allowing for the insertion delays above.
@@ -210,7 +210,7 @@ Scan test runs at 100 MHz on both clocks, with scan_en high for shift. Each chai
 and ends at scan_out[i]. The scan flops (SDFHx*) have only an inverted output, so a chain inverts when
 its length is odd. The reset synchronizers are on no chain.
 
-.. list-table:: Chains of run 12 (``make check-scan`` on the final netlist)
+.. list-table:: Chains of run 13 (``make check-scan`` on the final netlist)
    :header-rows: 1
    :widths: 25 20 25 30
 
