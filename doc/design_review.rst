@@ -9,7 +9,7 @@ record that covers it. R0 was found while the plan was written and changed it be
 R15 come from the review. S1 to S4 were found by a second reading of the plan and adopted in the design.
 Every fix except R9 is in the specification. The testbench runs named below pass on the RTL. The
 four-state reset simulation (``make check-reset``) passes its 14 checks on the RTL and on the final
-netlist of run 11.
+netlist of run 11, and again on that of run 13.
 
 .. list-table::
    :header-rows: 1

@@ -105,7 +105,7 @@ running north to south over the whole core. VDD straps are centred at x = 10.48 
 The static IR-drop figure assumes one bump for each rail every 43.2 um in x (every fourth strap of the
 rail) and 50.3 um in y, fed at the M9 strap under it: VDD at x = 10.48 um + k x 43.2 um (k = 0 to 6) and
 at x = 302.08 um, VSS at x = 26.68 um + k x 43.2 um (k = 0 to 6), each at y = 28.0, 78.3 and 128.6 um.
-With ideal sources there, run 12 measured 2.87% on VDD and 2.27% on VSS at 139.6 mW (TT,
+With ideal sources there, run 13 measured 2.87% on VDD and 2.27% on VSS at 140.3 mW (TT,
 workload activity, 3 mW per SRAM macro). The requirements allow 3% per rail in all, so the chip's drop
 from its supply to these bumps must stay within the rest: 0.13% on VDD and 0.73% on
 VSS. A chip whose bumps lie farther apart or off the straps must give the block's grid feed points at
@@ -233,9 +233,8 @@ its length is odd. The reset synchronizers are on no chain.
 
 scan_en must be low in functional mode. It also enables every integrated clock gate (ICG test enable),
 so that all flops shift. It reaches its 15,993 scan-enable pins through a port buffer and a buffer
-tree built at placement, and shift-mode setup at SS is met with 513 ps to spare (run 12). Its tree is
-not repaired again at global routing, and 27 scan-enable pins in the ring exceed the slew limit by up
-to 60 ps at SS (see the open items in the README).
+tree built at placement and repaired again at global routing; shift-mode setup at SS is met with 524 ps
+to spare, and no scan-enable pin is over the slew limit (run 13).
 
 
 What the DMA and the media write buffer must do

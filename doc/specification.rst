@@ -696,7 +696,8 @@ buffer whose sinks all arrive more than 90 ps after the earliest sink goes one f
 then every one whose sinks all arrive more than 90 ps before the latest one goes one flavor slower,
 so that whole branches move and no shared buffer does (90 ps keeps 10 ps of the skew target in
 hand). Tried on run 12's routed database, this took clk_core's skew at SS from 114.3 to 92.9 ps with
-12 faster and 67 slower buffers. The stage then moves the driver of each pin over its slew limit one
+12 faster and 67 slower buffers; in run 13 it took 112.7 to 90.9 ps with 12 and 55, and the own
+clock-tree check then read 90.9 ps at SS and 76.0 ps at FF. The stage then moves the driver of each pin over its slew limit one
 flavor faster, repairs setup, then hold on every path under 5 ps, since run 12's sign-off read hold
 2.3 ps worse than the stage's own extraction. A repair that added cells and routed their nets again
 stopped on pins without access points next to the new cells (run 11).
@@ -880,13 +881,13 @@ on VDD and 4.6% on VSS at 140 mW with M7 to M9 straps 21.6 um apart and M8 and M
 with a median of 3.1% at the cell pins, so that grid missed the limit over the whole core. A grid study
 on that placement (``make ir-study``) chose the grid that is built now: M8 and M9 straps 2.0 um wide
 (the widest that pdngen allows there) and M7, M8 and M9 pairs every 10.8 um. Run 12 measured 2.87% on
-VDD and 2.27% on VSS at 139.6 mW with it, worst at stage 2's key registers on the south edge (VDD) and
+VDD and 2.27% on VSS at 139.6 mW with it, and run 13 the same at 140.3 mW, worst at stage 2's key registers on the south edge (VDD) and
 at the staging SRAMs (VSS).
 
 .. figure:: images/ir_drop.png
    :width: 100%
 
-   Static drop of run 12 (``make ir-map``), VDD left and VSS right, worst drop in each 1 um square
+   Static drop of run 13 (``make ir-map``), VDD left and VSS right, worst drop in each 1 um square
    from 0 (blue) to the 3% limit (red). Black squares hold no cell supply pin.
 
 
@@ -1164,6 +1165,6 @@ of their own and not testbench runs.
 
 The memory release no longer ships the 256x128 SRAM. The sign-off faults check plants an instance of
 fakeram_256x128 in the 256x64 SRAM wrapper of a copy of the project and runs ``make check-macros``,
-which must stop with "unknown module 'fakeram_256x128'" and pass on the unchanged copy. In run 12's
-sign-off the planted copy stopped with that error and the unchanged copy passed with 14
+which must stop with "unknown module 'fakeram_256x128'" and pass on the unchanged copy. In run 13's
+sign-off (as in run 12's) the planted copy stopped with that error and the unchanged copy passed with 14
 fakeram_256x64 and one fakeram7_64x256 (1 of 1 fault items passed).

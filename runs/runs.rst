@@ -113,3 +113,12 @@ database.
      - 0
      - 0 router markers, 0 judged DRC markers
      - 27,146 (global route)
+   * - 13 closure run from global routing: 40% slew margin, scan_en free at global-route repair,
+       clock balance in the ECO stage
+     - final layout, GDS, hand-off views, ``signoff run`` in both modes (``SIGNOFF PASS``)
+     - +6.4 (sign-off, func, SS); shift mode +524
+     - 0
+     - +4.5 (TT)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 27,425 (global route)

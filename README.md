@@ -11,63 +11,62 @@ the memory release that no longer ships the 256x128 SRAM.
 
 ![layout](doc/images/layout.png)
 
-The final routed layout of run 12 (`runs/12_routing_3.rst`), made by `make picture`: cells in
+The final routed layout of run 13 (`runs/13_routing_4.rst`), made by `make picture`: cells in
 green, SRAM macros in pale green, signal wires on M2 (red) to M4 (blue) and above. The empty
 north-east corner is the fuse-bank keep-out.
 
 ## Status
 
-The design is **not signed off**. The last whole `signoff run` (run 12, `signoff run --record` on the final layout ended `SIGNOFF OPEN`) leaves one
-check open, the slew limit at 87 pins on three nets, and the own clock-tree check misses its skew
-target (114 ps at SS for 100), both listed in `signoff/pending` with their cause.
-Func and shift timing, the clock checks, static IR drop, routing, DRC, LVS, the logic checks and the
-bench pass. Figures come from the runs named in the last column. Run 12 is the flow of commit
-`a1b8a2b` through detailed routing and the ECO stage and views of `7befc68`, on the RTL of the
-freeze `21cc135`.
+The design is **signed off**: the last whole `signoff run` (run 13, `signoff run --record` on the
+final layout) ended `SIGNOFF PASS` with 30 checks passed and nothing pending (`signoff/pending` is
+empty). The own checks of the final layout (floorplan, scan shift, four-state reset and clock tree,
+run one by one with the commands that `make check-final` calls) pass. Figures come from the runs named in the last column. Run 13 is the flow of
+commit `2a34812` from global routing through detailed routing, the ECO stage of `0cf6103`, then the
+GDS and views; synthesis to the clock tree are those of run 12 (flow of `a1b8a2b`), on the RTL of the
+freeze `21cc135`. Its figures are committed at `f63e884`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained sector period, core cycles | 900 | 772 (771 by design) | run 12, bench `workload` |
-| resume latency, core cycles | 6 | 5 | run 12, bench `split`, `split_third` |
-| SRAM macros, none 256x128 | 15 planned | 14 fakeram_256x64, 1 fakeram7_64x256 | run 12 (`macros`, `faults`) |
-| cells (planned 116,000, size check 1.5x) | 174,000 | 94,740 without buffers and ties | run 12 (`size`) |
-| die area | 49,050 um2 | 313.2 x 156.6 um = 49,047 um2 | run 12 (`goals`) |
-| setup WNS, func, SS / TT / FF | 0 | +1.8 / +132.4 / +186.2 ps | run 12 (`slack`) |
-| hold WNS, func, SS / TT / FF | 0 | +13.3 / +12.1 / +4.4 ps | run 12 (`slack`) |
-| setup WNS, shift, SS / TT / FF | 0 | +513 / +652 / +734 ps (run 11: -188 ns) | run 12 (`slack`) |
-| hold WNS, shift, SS / FF | 0 | +13.3 / +4.4 ps | run 12 (`slack`) |
-| port skew at SS, clk_core / clk_media | 50 / 62.5 ps | 17.9 / 45.9 ps | run 12 (`clocks`) |
-| clock-pin slew at TT | 60 ps | 43.5 ps, 0 of 15,901 pins over (run 11: 179 ps) | run 12 (`clocks`) |
-| slew at SS | 320 ps | **87 pins over, worst 380 ps (96 at FF)** | run 12 (`electrical`) |
-| capacitance, fanout, port buffers | Liberty's | met | run 12 (`electrical`) |
-| clock insertion at SS, clk_core / clk_media (own target) | 450 / 300 ps | 444.3 / 175.6 ps | run 12 (`make check-clock-tree`) |
-| clock skew at SS / FF (own target) | 100 ps | **clk_core 114.3** / 86.6 ps, clk_media 50.7 / 34.6 ps | run 12 (`make check-clock-tree`) |
-| router markers, opens, shorts | 0 | 0, 0, 0 | run 12 (`routing`) |
-| DRC (ASAP7: no rule beyond a stock block's) | 0 | 0 judged markers, 258 rules | run 12 (`drc`) |
-| LVS (opens, shorts, ports, wells) | 0 | 0 | run 12 (`lvs`) |
-| antennas | 0 | none (the kit has no antenna rules) | run 12 (`antenna`) |
-| power, workload at TT, 3 mW per SRAM | reported | 139.6 mW (an estimate: the SRAM models are typical only) | run 12 (`power`) |
-| static IR drop per rail | 3% | 2.87% VDD, 2.27% VSS (run 11: 5.0%, 4.6%) | run 12 (`ir`) |
-| utilization | 52% at floorplan | 52.06% (56.51% on the final layout, fill left out) | run 12 (`check_floorplan.py`) |
-| keep-out, north-east, 1/5 x 1/4 | no cell, macro or wire below M5 in it | none inside | run 12 (`check_floorplan.py`) |
-| pin sides | ingress west, egress east, status south | all on their sides | run 12 (`check_floorplan.py`) |
-| signal layers | M1 to M7, M8 and M9 power only | no signal above M7, supply pins on M9 | run 12 (`routing`, `check_floorplan.py`) |
-| SLVT share of cells | 32% | 3.9% of 111,685 cells | run 12 (`check_floorplan.py`) |
-| scan chains | 16 (15 core, 1 media) | 16, 173 to 1,049 flops, all 15,897 shift on the final netlist | run 12 (`make check-scan`) |
-| control outputs known after reset | all | all, RTL and final netlist | run 12 (`make check-reset`) |
-| crossings, equiv, rtl, structure, gatesim | pass | pass on the final netlist (gatesim also on the synthesized one) | run 12 |
-| mutants caught, all / control | 85% / 70% | 100% (30 of 30) / 95% (19 of 20) | run 12 (`mutants`) |
-| coverage, lines / branches | 90% / 90% | 100% / 100% (1,216 lines, 728 branches) | run 12 (`coverage`) |
+| sustained sector period, core cycles | 900 | 772 (771 by design) | run 13, bench `workload` |
+| resume latency, core cycles | 6 | 5 | run 13, bench `split`, `split_third` |
+| SRAM macros, none 256x128 | 15 planned | 14 fakeram_256x64, 1 fakeram7_64x256 | run 13 (`macros`, `faults`) |
+| cells (planned 116,000, size check 1.5x) | 174,000 | 94,740 without buffers and ties | run 13 (`size`) |
+| die area | 49,050 um2 | 313.2 x 156.6 um = 49,047 um2 | run 13 (`goals`) |
+| setup WNS, func, SS / TT / FF | 0 | +6.4 / +121.9 / +185.0 ps | run 13 (`slack`) |
+| hold WNS, func, SS / TT / FF | 0 | +5.3 / +4.5 / +5.0 ps | run 13 (`slack`) |
+| setup WNS, shift, SS / TT / FF | 0 | +524 / +659 / +739 ps | run 13 (`slack`) |
+| hold WNS, shift, SS / TT / FF | 0 | +5.3 / +4.5 / +5.0 ps | run 13 (`slack`) |
+| port skew at SS, clk_core / clk_media | 50 / 62.5 ps | 17.7 / 45.9 ps | run 13 (`clocks`) |
+| clock-pin slew at TT | 60 ps | 43.4 ps, 0 of 15,901 pins over | run 13 (`clocks`) |
+| slew at SS | 320 ps | 0 pins over, worst 243 ps (run 12: 87 over, 380 ps) | run 13 (`electrical`) |
+| capacitance, fanout, port buffers | Liberty's | met | run 13 (`electrical`) |
+| clock insertion at SS, clk_core / clk_media (own target) | 450 / 300 ps | 428.8 / 175.2 ps | run 13 (`make check-clock-tree`) |
+| clock skew at SS / FF (own target) | 100 ps | clk_core 90.9 / 76.0 ps (run 12: 114.3 at SS), clk_media 51.0 / 34.8 ps | run 13 (`make check-clock-tree`) |
+| router markers, opens, shorts | 0 | 0, 0, 0 | run 13 (`routing`) |
+| DRC (ASAP7: no rule beyond a stock block's) | 0 | 0 judged markers, 258 rules | run 13 (`drc`) |
+| LVS (opens, shorts, ports, wells) | 0 | 0 | run 13 (`lvs`) |
+| antennas | 0 | none (the kit has no antenna rules) | run 13 (`antenna`) |
+| power, workload at TT, 3 mW per SRAM | reported | 140.3 mW (an estimate: the SRAM models are typical only) | run 13 (`power`) |
+| static IR drop per rail | 3% | 2.87% VDD, 2.27% VSS | run 13 (`ir`) |
+| utilization | 52% at floorplan | 52.06% (57.09% on the final layout, fill left out) | run 13 (`check_floorplan.py`) |
+| keep-out, north-east, 1/5 x 1/4 | no cell, macro or wire below M5 in it | none inside | run 13 (`check_floorplan.py`) |
+| pin sides | ingress west, egress east, status south | all on their sides | run 13 (`check_floorplan.py`) |
+| signal layers | M1 to M7, M8 and M9 power only | no signal above M7, supply pins on M9 | run 13 (`routing`, `check_floorplan.py`) |
+| SLVT share of cells | 32% | 4.0% of 112,971 cells | run 13 (`check_floorplan.py`) |
+| scan chains | 16 (15 core, 1 media) | 16, 173 to 1,049 flops, all 15,897 shift on the final netlist | run 13 (`make check-scan`) |
+| control outputs known after reset | all | all, RTL and final netlist | run 13 (`make check-reset`) |
+| crossings, equiv, rtl, structure, gatesim | pass | pass on the final netlist (gatesim also on the synthesized one) | run 13 |
+| mutants caught, all / control | 85% / 70% | 100% (30 of 30) / 95% (19 of 20) | run 13 (`mutants`) |
+| coverage, lines / branches | 90% / 90% | 100% / 100% (1,216 lines, 728 branches) | run 13 (`coverage`) |
 
-What is closed: the function (bench, coverage, mutants), the memory release, the constraints by mode,
-timing in both modes at every corner on extracted parasitics, the clock checks, static IR drop with
-the wider grid, routing, DRC and LVS of the final layout, the logic checks on the final netlist, the
-hand-off views (`make views`, committed small views in `views/`), and the floorplan, scan and SLVT
-targets. What is open: 87 pins over the slew limit on three placement-buffer nets whose drivers are
-already SLVT. 27 of them are scan-enable pins, because global-route repair passes over the scan_en
-tree while the func SDC holds scan_en by case analysis. The fix needs the flow again from global
-routing. clk_core's skew misses the own target of 100 ps by one late branch of the tree. The release
-bars (`signoff run --release`) are not met while these rows are open.
+What is closed: everything that the requirements and the locked limits ask of the block. The
+function (bench, coverage, mutants), the memory release, the constraints by mode, timing in both modes
+at every corner on extracted parasitics, the electrical limits, the clock checks, static IR drop,
+routing, DRC and LVS of the final layout, the logic checks on the final netlist, the hand-off views
+(`make views`, the small views committed in `views/`), and the floorplan, scan, reset, SLVT and
+clock-tree targets. Nothing is open in `signoff/pending`. The release bars
+(`signoff run --release`) were run on the same layout after the recorded run; the release record in
+`runs/` gives their verdict.
 
 The RTL is frozen at commit `21cc135`, and the outline is fixed in the floorplan script. Coverage is
 part of CI from the freeze on.
