@@ -12,7 +12,8 @@ Views
 =====
 
 ``make views`` writes the views into ``build/views`` from the final layout. The views below come from
-the final layout of run 13 (its record in runs/). The small views are also committed in ``views/``, and
+the final layout of run 13 (its record in runs/), which is release 1.0 (``signoff run --release``
+ended ``SIGNOFF PASS``; sizes and checksums of the large views in the release record). The small views are also committed in ``views/``, and
 the sign-off compares them with those just built.
 
 .. list-table:: Hand-off views

@@ -210,5 +210,6 @@ emptied (both rows of run 12 were expected to have nothing left under them)::
      - 36,787 / 2 h 37 min
      - 37,185 / 2 h 45 min
 
-Nothing is open after this run. The release bars were run next (``signoff run --release``, its own
-folder); its verdict is in the release record.
+Nothing is open after this run. The release bars were run next on the same layout
+(``signoff run --release``, in a folder of its own) and ended ``SIGNOFF PASS`` with 31 checks passed
+(``runs/release_1.0.rst``).

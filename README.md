@@ -64,9 +64,9 @@ function (bench, coverage, mutants), the memory release, the constraints by mode
 at every corner on extracted parasitics, the electrical limits, the clock checks, static IR drop,
 routing, DRC and LVS of the final layout, the logic checks on the final netlist, the hand-off views
 (`make views`, the small views committed in `views/`), and the floorplan, scan, reset, SLVT and
-clock-tree targets. Nothing is open in `signoff/pending`. The release bars
-(`signoff run --release`) were run on the same layout after the recorded run; the release record in
-`runs/` gives their verdict.
+clock-tree targets. Nothing is open in `signoff/pending`. Release 1.0 is made: the
+release bars (`signoff run --release`) on the same layout ended `SIGNOFF PASS` with 31 checks passed
+(`runs/release_1.0.rst`, with the sizes and checksums of the GDS, netlist and SPEF).
 
 The RTL is frozen at commit `21cc135`, and the outline is fixed in the floorplan script. Coverage is
 part of CI from the freeze on.
