@@ -7,9 +7,13 @@ had no part in it and worked concrete cases through it. Each row gives the faili
 its severity, the fix that was made in the design or the reason for none, and the testbench run or run
 record that covers it. R0 was found while the plan was written and changed it before the review. R1 to
 R15 come from the review. S1 to S4 were found by a second reading of the plan and adopted in the design.
-Every fix except R9 is in the specification. The testbench runs named below pass on the RTL. The
-four-state reset simulation (``make check-reset``) passes its 14 checks on the RTL and on the final
-netlist of run 11, and again on that of run 13.
+Every fix except R9 is in the specification. The testbench runs named in rows R0 to S4 pass on the RTL
+of release 1.0. The four-state reset simulation (``make check-reset``) passes its 14 checks on the RTL
+and on the final netlist of run 11, and again on that of run 13.
+
+C1 is the change of function of release 1.1, made as an ECO on the layout of release 1.0, and its row
+names the testbench runs and planted faults that cover it. L1 to L4 come from the review of release 1.0
+and are open, because each needs a new placement.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +167,40 @@ netlist of run 11, and again on that of run 13.
        the command's remaining sectors are cancelled. A late ingress_last discards only the surplus
        beats (code 8).
      - errors
+   * - C1
+     - A host writes sectors whose PI carries the application tag 0xFFFF, the escape value of Type 1
+       protection (SBC-3, Section 4.22), and expects them not to be checked. Release 1.0 checks them,
+       so an escaped sector with a wrong guard or reference tag reports code 1 or 2 and is written
+       with its new guard inverted.
+     - serious
+     - The guard checker ORs the test of the application tag against 0xFFFF into the guard-ok and
+       reference-tag-ok results of the end record, and an escaped sector raises neither code. The last
+       part's PI decides, a truncated sector's zero-filled PI is never escaped, and codes 3 to 5 apply
+       as before.
+     - escape, random; planted faults escape_middle_bit and escape_fffe
+   * - L1
+     - Ring stages 1 and 4 are placed 60 to 80 um from their key pairs, and the egress assembler 90 um
+       west of its planned position. The placement does not follow the plan's loop.
+     - minor, open
+     - None in release 1.1, because it needs a new placement. The key reads of stages 1 and 4 cross
+       the band on the registered key path.
+     - placement picture by unit of run 12 (specification, Floorplan)
+   * - L2
+     - clk_core's tree has 429 ps of insertion and 91 ps of skew at SS only after routing. As built it
+       reads 112.7 ps of skew, and the ECO stage balances it by VT swaps of whole branches.
+     - minor, open
+     - None in release 1.1, because a tree that is balanced as built needs a new placement.
+     - run 13 record (ECO stage, own clock-tree check)
+   * - L3
+     - Detailed routing takes 2 h 45 min from 37,185 violations at its first iteration, of which M2
+       end-of-line (14,475) is the largest group.
+     - minor, open
+     - None in release 1.1, because it needs a new placement.
+     - run 13 record (detailed routing)
+   * - L4
+     - The base layers of release 1.0 hold no spare cells, so no metal-only ECO is possible on its
+       layout.
+     - serious, open
+     - None in release 1.1, because spare cells can only be added with a new placement. The C1 change
+       therefore adds cells to the base layers.
+     - release 1.0 (the flow places no spare cells)

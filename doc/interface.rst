@@ -506,11 +506,12 @@ Status
      - sector written
    * - 1
      - guard error
-     - the host guard differs from the CRC of the plaintext
+     - the host guard differs from the CRC of the plaintext, and the application tag is not 0xFFFF
      - written, new guard inverted
    * - 2
      - reference tag error
-     - the PI reference tag differs from the expected host reference tag
+     - the PI reference tag differs from the expected host reference tag, and the application tag is
+       not 0xFFFF
      - written, new guard inverted
    * - 3
      - key not loaded
@@ -537,6 +538,14 @@ Status
      - unknown type, zero length, a key packet that is not 9 beats or a namespace packet that is not 1
        beat (dropped), or a write packet longer than its header (surplus discarded after the command)
      - none
+
+The application tag 0xFFFF is the escape value of Type 1 protection (SBC-3, Section 4.22). A sector
+whose PI carries it is not checked and never reports code 1 or 2. In every other respect it is handled
+like any sector. It is encrypted and written, its new guard is the CRC of the ciphertext and is
+inverted only when code 3, 4 or 5 applies, and the application tag 0xFFFF is passed through. Every
+other application tag is checked. The tag is taken from the PI that ends the sector, and the outcomes
+for a split, resumed or truncated sector are given under `Ordering and contention`_. Release 1.0
+checked every sector.
 
 A sector with several faults reports the largest of codes 1 to 5 that apply to it. A status-only word
 carries the tag of its header, or 0 when the packet has no tag, and a drive LBA of 0. Codes 6 to 8 are
@@ -583,6 +592,15 @@ Ordering and contention
    * - key reload against a parked sector
      - A K1 reload of the sector's key slot changes the generation, and the resumed sector is finished
        under the new key with code 4. A K2 reload does not affect it.
+   * - application tag escape against a split sector
+     - The PI comes with the last part and the guard covers the plaintext of all parts, so the last
+       part's application tag decides. A resumed sector whose parked partial CRC would fail the guard
+       is escaped and reports no code 1. Earlier parts carry no PI and are never escaped on their own.
+   * - application tag escape against truncation
+     - The open sector's PI is filled with zero bytes, so its application tag is 0x0000. The sector is
+       not escaped and reports code 5 as before.
+   * - application tag escape against key faults
+     - Codes 3 and 4 still apply to an escaped sector, and its new guard is inverted.
    * - staging read against staging write
      - The read for the injector wins. ingress_ready is low in that cycle, and the beat waits.
    * - credits against egress and status back-pressure

@@ -4,10 +4,11 @@ Aitne-XTS specification
 
 Aitne-XTS is one write-path slice of an SSD controller. Host sectors of 4,096 bytes, each followed by
 8 bytes of T10 protection information (PI), arrive on a 256-bit valid/ready stream in clk_core. The
-block checks the host guard and reference tag, encrypts the sector data with XTS-AES-256 and sends the
-ciphertext with a new PI on a 128-bit stream in clk_media to the media write buffer. One status word
-for every sector goes back to the command manager in clk_core. The block is built flat, as the single
-level ``aitne_xts``, in ASAP7 at 1.0 GHz at the SS corner.
+block checks the host guard and reference tag unless the application tag is the escape value, encrypts
+the sector data with XTS-AES-256 and sends the ciphertext with a new PI on a 128-bit stream in
+clk_media to the media write buffer. One status word for every sector goes back to the command manager
+in clk_core. The block is built flat, as the single level ``aitne_xts``, in ASAP7 at 1.0 GHz at the SS
+corner.
 
 The ports, packet formats, bit layouts and status codes are given in the interface specification, and
 the placement of every key bit in the key-store map.
@@ -26,9 +27,10 @@ Section 5.2) with a configuration packet.
 The drive LBA is the host reference tag plus the reference-tag offset of the command's namespace entry.
 A namespace table of 16 entries gives each namespace its key slot (one of 32) and its offset. The host
 guard (CRC-16 T10-DIF, SBC-3, Section 4.22.4) is checked over the plaintext and the reference tag
-against the value expected from the command header. The new PI carries a guard computed over the
-ciphertext, the drive LBA as reference tag and the host application tag. A failing sector is still
-written, with its new guard inverted, and its status word names the fault.
+against the value expected from the command header. Neither is checked for a sector whose application
+tag is 0xFFFF, the escape value of Type 1 protection (SBC-3, Section 4.22). The new PI carries a guard
+computed over the ciphertext, the drive LBA as reference tag and the host application tag. A failing
+sector is still written, with its new guard inverted, and its status word names the fault.
 
 A command may end inside a sector on a block boundary. The rest of that sector then comes with a later
 command on the same tag (a continuation), and the sector's running state is parked in between.
@@ -76,7 +78,8 @@ Data path
      - FIFO of 256 beats (8 KB, two sectors) in four 256x64 macros side by side. Bypassed when empty.
    * - u_guard
      - xts_guard_checker
-     - CRC-16 over the plaintext at 32 bytes a cycle, and the reference-tag compare.
+     - CRC-16 over the plaintext at 32 bytes a cycle, the reference-tag compare and the escape test
+       of the application tag.
    * - u_nstable
      - xts_namespace_table
      - 16 entries of key slot (5 bits) and reference-tag offset (32 bits) in flops.
@@ -493,10 +496,12 @@ and their egress behaviour are defined in the interface specification (Status co
      - rule
    * - 1
      - guard checker
-     - The host guard in the PI differs from the CRC of the sector's plaintext over all its parts.
+     - The host guard in the PI differs from the CRC of the sector's plaintext over all its parts, and
+       the application tag in the PI is not 0xFFFF.
    * - 2
      - guard checker
-     - The PI reference tag differs from the expected host reference tag of the sector.
+     - The PI reference tag differs from the expected host reference tag of the sector, and the
+       application tag in the PI is not 0xFFFF.
    * - 3
      - injector
      - K1 or K2 of the sector's key slot is not loaded when the sector starts, or K1 is not loaded when
@@ -532,6 +537,26 @@ ingress_last. A status-only word with code 8 follows the command's sectors.
 A continuation with no park is dropped up to its ingress_last (code 6). A new command on a parked tag
 clears the park, sends code 7 and then runs. Other malformed packets are dropped up to ingress_last
 (code 8), and a beat without ingress_first where a header is expected is discarded without status.
+
+A sector whose PI carries the application tag 0xFFFF, the escape value of Type 1 protection (SBC-3,
+Section 4.22), is not checked. The guard checker compares the registered application tag with 0xFFFF
+and ORs the result into the guard-ok and reference-tag-ok bits of the record that it sends to the
+end-record queue, so the sector raises neither code 1 nor code 2. It is encrypted and written like any
+other sector, and its application tag is passed through. The injector's code priority is unchanged
+(5, then a held 4 or 3, then 2, then 1), so the new guard of an escaped sector is inverted only when
+code 3, 4 or 5 applies.
+
+The check of a sector is made at the PI that ends it. Where the escape meets the other rules, the
+outcome is as follows.
+
+- A split sector carries its PI in the last part, and its guard covers the plaintext of all parts. The
+  last part's application tag decides the escape. Earlier parts carry no PI and are never escaped on
+  their own.
+- A resumed sector whose parked partial CRC would fail the guard is escaped and reports no code 1.
+- A truncated sector's PI is filled with zero bytes, so its application tag is 0x0000. It is never
+  escaped and reports code 5 as before.
+- Codes 3 and 4 come from the injector and still apply to an escaped sector, with its new guard
+  inverted.
 
 
 Resets
@@ -1168,3 +1193,12 @@ fakeram_256x128 in the 256x64 SRAM wrapper of a copy of the project and runs ``m
 which must stop with "unknown module 'fakeram_256x128'" and pass on the unchanged copy. In run 13's
 sign-off (as in run 12's) the planted copy stopped with that error and the unchanged copy passed with 14
 fakeram_256x64 and one fakeram7_64x256 (1 of 1 fault items passed).
+
+
+Changes from release 1.0
+========================
+
+Release 1.1 changes one function and is made as an ECO on the layout of release 1.0. Release 1.0
+checked the guard and reference tag of every sector, including those with the application tag 0xFFFF.
+Release 1.1 does not check a sector with that tag (see Error handling). The change is confined to the
+guard checker, and the status codes, their priority and every other unit are as in release 1.0.

@@ -26,6 +26,8 @@ NO_PARK = 6
 PARK_LOST = 7
 PACKET_ERROR = 8
 
+ESCAPE_APP_TAG = 0xFFFF
+
 Beat = namedtuple("Beat", "first last data")
 EgressBeat = namedtuple("EgressBeat", "data mask tag first last sector_first sector_last")
 
@@ -212,7 +214,8 @@ class Sector:
 
 
 class Aitne:
-    def __init__(self):
+    def __init__(self, escape=True):
+        self.escape = escape
         self.key_store = {}
         self.egress = []
         self.status = []
@@ -368,9 +371,10 @@ class Aitne:
         host_guard = int.from_bytes(pi[0:2], "big")
         app_tag = int.from_bytes(pi[2:4], "big")
         host_reftag = int.from_bytes(pi[4:8], "big")
-        if host_guard != sector.plain_crc:
+        escaped = self.escape and app_tag == ESCAPE_APP_TAG
+        if host_guard != sector.plain_crc and not escaped:
             sector.codes.add(GUARD_ERROR)
-        if host_reftag != sector.reftag:
+        if host_reftag != sector.reftag and not escaped:
             sector.codes.add(REFTAG_ERROR)
         code = max(sector.codes, default=GOOD)
         guard = 0 if sector.cipher_crc is None else sector.cipher_crc ^ (0xFFFF if code else 0)

@@ -274,6 +274,109 @@ def test_reset_clears_state():
     assert model.generation[4] == 0 and not model.loaded and not model.parks
 
 
+# application tag escape
+
+ESCAPE = aitne.ESCAPE_APP_TAG
+
+
+def test_escape_skips_checks():
+    packets, k1, k2 = setup()
+    host = host_sectors(3, 0x10, ESCAPE)
+    host[0].guard = xts.crc16_t10dif(host[0].plain) ^ 1
+    host[1].reftag = 0x99
+    host[2].guard, host[2].reftag = 0, 0x98
+    stream = packets + [write(2, host, 0, 768, reftag=0x10)]
+    model = aitne.Aitne().run(stream)
+    assert model.status == [Status(2, 0, 0x110 + k) for k in range(3)]
+    for k in range(3):
+        sector = model.egress[257 * k:257 * (k + 1)]
+        cipher = xts.xts_encrypt(k1, k2, 0x110 + k, host[k].plain)
+        assert cipher_blocks(sector) == cipher
+        assert pi_fields(sector[-1]) == (xts.crc16_t10dif(cipher), ESCAPE, 0x110 + k, bytes(8))
+        assert sector[-1].mask == MASK128
+    assert [s.code for s in aitne.Aitne(escape=False).run(stream).status] == [1, 2, 2]
+
+
+def test_escape_split_sector_with_failing_partial_crc():
+    packets, k1, k2 = setup()
+    host = host_sectors(1, 0x20, ESCAPE)
+    host[0].guard = xts.crc16_t10dif(host[0].plain)
+    plain = bytearray(host[0].plain)
+    plain[50] ^= 0x40
+    host[0].plain = bytes(plain)
+    stream = packets + [write(9, host, 0, 100, reftag=0x20), write(9, host, 100, 1, continuation=True),
+                        write(9, host, 101, 155, continuation=True)]
+    model = aitne.Aitne().run(stream)
+    assert model.status == [Status(9, 0, 0x120)]
+    cipher = xts.xts_encrypt(k1, k2, 0x120, host[0].plain)
+    assert cipher_blocks(model.egress) == cipher
+    assert pi_fields(model.egress[-1]) == (xts.crc16_t10dif(cipher), ESCAPE, 0x120, bytes(8))
+    assert aitne.Aitne(escape=False).run(stream).status == [Status(9, 1, 0x120)]
+
+
+def test_escape_taken_from_last_part_only():
+    packets, _, _ = setup()
+    host = host_sectors(2, 0x28, ESCAPE)
+    host[0].guard = 0
+    host[1].app_tag = 0x0A0B
+    host[1].guard = xts.crc16_t10dif(host[1].plain) ^ 0x8000
+    stream = packets + [write(10, host, 0, 300, reftag=0x28), write(10, host[1:], 44, 212, continuation=True)]
+    model = aitne.Aitne().run(stream)
+    assert model.status == [Status(10, 0, 0x128), Status(10, 1, 0x129)]
+    assert [pi_fields(b)[1] for b in model.egress if b.sector_last] == [ESCAPE, 0x0A0B]
+
+
+def test_escape_not_for_truncated_sector():
+    packets, k1, k2 = setup()
+    host = host_sectors(3, 0x40, ESCAPE)
+    cut = write(8, host, 0, 512, reftag=0x40)
+    cut.payload = cut.payload[:4104 + 120]
+    stream = packets + [cut, write(6, host[2:], 0, 30, reftag=0x42), aitne.Write(6, 226, b"", continuation=True)]
+    model = aitne.Aitne().run(stream)
+    assert model.status == [Status(8, 0, 0x140), Status(8, 5, 0x141), Status(6, 5, 0x142)]
+    received = aitne.host_payload(host, 0, 512)[4104:4224]
+    cipher = xts.xts_encrypt(k1, k2, 0x141, received + bytes(4096 - len(received)))
+    assert pi_fields(model.egress[513]) == (xts.crc16_t10dif(cipher) ^ 0xFFFF, 0, 0x141, bytes(8))
+    cipher = xts.xts_encrypt(k1, k2, 0x142, host[2].plain[:480] + bytes(4096 - 480))
+    assert pi_fields(model.egress[-1]) == (xts.crc16_t10dif(cipher) ^ 0xFFFF, 0, 0x142, bytes(8))
+
+
+def test_escape_key_not_loaded():
+    packets, k1, k2 = setup()
+    host = host_sectors(1, 0x50, ESCAPE)
+    host[0].guard, host[0].reftag = 0, 0x51
+    stream = packets + [aitne.RESET, aitne.Namespace(2, 4, 0x100), write(3, host, 0, 256, reftag=0x50)]
+    model = aitne.Aitne().run(stream)
+    assert model.status == [aitne.RESET, Status(3, 3, 0x150)]
+    cipher = xts.xts_encrypt(k1, k2, 0x150, host[0].plain)
+    assert cipher_blocks(model.egress[1:]) == cipher
+    assert pi_fields(model.egress[-1]) == (xts.crc16_t10dif(cipher) ^ 0xFFFF, ESCAPE, 0x150, bytes(8))
+
+
+def test_escape_key_changed():
+    packets, _, _ = setup()
+    host = host_sectors(1, 0x30, ESCAPE)
+    host[0].guard = 0
+    new_key1 = xts.expand_key(random_bytes(32))
+    stream = packets + [write(5, host, 0, 100, reftag=0x30), aitne.KeySchedule(4, 0, new_key1),
+                        write(5, host, 100, 156, continuation=True)]
+    model = aitne.Aitne().run(stream)
+    assert model.status == [Status(5, 4, 0x130)]
+    cipher = cipher_blocks(model.egress)
+    assert pi_fields(model.egress[-1]) == (xts.crc16_t10dif(cipher) ^ 0xFFFF, ESCAPE, 0x130, bytes(8))
+
+
+def test_escape_needs_every_bit():
+    packets, _, _ = setup()
+    host = host_sectors(16, 0x60)
+    for bit, sector in enumerate(host):
+        sector.app_tag = ESCAPE ^ 1 << bit
+        sector.guard = xts.crc16_t10dif(sector.plain) ^ 0x0100
+    model = aitne.Aitne().run(packets + [write(12, host, 0, 16 * 256, reftag=0x60)])
+    assert [s.code for s in model.status] == [1] * 16
+    assert [pi_fields(b)[1] for b in model.egress if b.sector_last] == [ESCAPE ^ 1 << bit for bit in range(16)]
+
+
 # ring
 
 def test_ring_schedule():
