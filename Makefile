@@ -132,8 +132,9 @@ ir-map:
 	@mkdir -p $(dir $(IR_MAP))
 	python3 scripts/ir_map.py build/signoff/aitne_xts/ir 0.7 3 $(IR_MAP)
 
-# continuous integration: model tests, sign-off of the function, and the flow
-# through placement with its early sign-off and floorplan check
+# continuous integration: model tests, sign-off of the function on the 1.1
+# RTL and testbench, and the flow on the 1.1 RTL through placement with its
+# early sign-off and floorplan check
 CI_OUT = build/ci
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants,faults
 .PHONY: ci
@@ -143,11 +144,12 @@ ci:
 	@step() { name=$$1; shift; echo "ci: $$name"; if "$$@" > $(CI_OUT)/$$name.log 2>&1; then echo "pass $$name" >> $(CI_OUT)/steps; tail -n 3 $(CI_OUT)/$$name.log; \
 	  else echo "fail $$name" >> $(CI_OUT)/steps; tail -n 40 $(CI_OUT)/$$name.log; fi; }; \
 	step model python3 -m pytest -q model; \
+	step source $(MAKE) --no-print-directory eco-source; \
 	step function signoff run signoff/aitne_xts.toml --only $(SIGNOFF_FUNCTION) --out $(CI_OUT)/function -j 4 & \
-	step flow $(MAKE) --no-print-directory place NUM_CORES=8; \
+	step flow $(MAKE) --no-print-directory eco-flow NUM_CORES=8; \
 	wait; \
-	step early signoff run signoff/aitne_xts.toml --early $(OUT)/place.odb --out $(CI_OUT)/early; \
-	step floorplan $(MAKE) --no-print-directory check-floorplan; \
+	step early signoff run signoff/aitne_xts.toml --early $(ECO_DIR)/flow/place.odb --out $(CI_OUT)/early; \
+	step floorplan $(MAKE) --no-print-directory check-floorplan OUT=$(ECO_DIR)/flow; \
 	passed=$$(grep -c '^pass' $(CI_OUT)/steps); failed=$$(grep -c '^fail' $(CI_OUT)/steps); \
 	cat $(CI_OUT)/steps; echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
@@ -206,23 +208,31 @@ final: eco
 # The ASAP7 platform has a single OpenRCX rule set (rcx_patterns.rules), so
 # one extraction serves every corner and is written once, as aitne_xts.spef.
 VIEWS = build/views
-.PHONY: views
-views: gds
-	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	RCX_STAGE=final $(OPENROAD) flow/rcx.tcl > $(OUT)/final.rcx.log 2>&1 || { tail -n 30 $(OUT)/final.rcx.log; exit 1; }
+define views_recipe
+	@rm -rf $(2) && mkdir -p $(2)
+	RCX_STAGE=final $(subst STAGE_DIR=$(OUT),STAGE_DIR=$(1),$(OPENROAD)) flow/rcx.tcl > $(1)/final.rcx.log 2>&1 || { tail -n 30 $(1)/final.rcx.log; exit 1; }
 	@for view in func shift slow typical fast shift_slow; do \
 	  echo "views: $$view"; \
-	  VIEW=$$view VIEWS_DIR=$(VIEWS) TMPDIR=/tmp ORFS_VARS=$(ORFS_VARS) STAGE_DIR=$(OUT) \
-	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/views.tcl > $(OUT)/views_$$view.log 2>&1 || \
-	    { tail -n 30 $(OUT)/views_$$view.log; exit 1; }; \
+	  VIEW=$$view VIEWS_DIR=$(2) TMPDIR=/tmp ORFS_VARS=$(ORFS_VARS) STAGE_DIR=$(1) \
+	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/views.tcl > $(1)/views_$$view.log 2>&1 || \
+	    { tail -n 30 $(1)/views_$$view.log; exit 1; }; \
 	done
-	cp $(OUT)/final.gds $(VIEWS)/aitne_xts.gds
-	cp $(OUT)/final.v $(VIEWS)/aitne_xts.v
-	cp $(OUT)/final.spef $(VIEWS)/aitne_xts.spef
-	@cd $(VIEWS) && for file in aitne_xts.gds aitne_xts.v aitne_xts.spef; do \
+	cp $(1)/final.gds $(2)/aitne_xts.gds
+	cp $(1)/final.v $(2)/aitne_xts.v
+	cp $(1)/final.spef $(2)/aitne_xts.spef
+	@cd $(2) && for file in aitne_xts.gds aitne_xts.v aitne_xts.spef; do \
 	  echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1)"; \
 	done > checksums.txt
-	@ls -l $(VIEWS)
+	@ls -l $(2)
+endef
+
+# release 1.1 views from the escape ECO's layout; release 1.0's from the base
+.PHONY: views views-1.0
+views: escape
+	$(call views_recipe,$(ECO_DIR),$(VIEWS))
+
+views-1.0: gds
+	$(call views_recipe,$(OUT),build/views_1.0)
 
 # GDS by the flow's KLayout merge, with the platform's layer map; the cells
 # stay instances of the kit's cell GDS
@@ -238,15 +248,85 @@ gds: final
 	  cp $(ORFS_RESULTS)/6_final.gds $(OUT)/final.gds && echo $$key > $(OUT)/gds.key; \
 	fi
 
-# own checks of the final layout: floorplan and layers, scan shift through
-# every chain, known control outputs after reset, clock insertion and skew
+# Release 1.1: the application-tag escape, an ECO on release 1.0's final
+# layout. rtl/, tb/ and the flow stay those of release 1.0, which the stages
+# above rebuild; the RTL and testbench change is eco/escape.patch, applied to
+# a copy in build/eco/src.
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_RTL = $(addprefix $(CURDIR)/$(ECO_SRC)/,$(RTL))
+ECO_OPENROAD = $(subst STAGE_DIR=$(OUT),STAGE_DIR=$(ECO_DIR),$(OPENROAD))
+ECO_ORFS_RESULTS = $(ORFS_WORK)/results/asap7/aitne_xts/escape
+ECO_ORFS_LOGS = $(ORFS_WORK)/logs/asap7/aitne_xts/escape
+
+.PHONY: eco-source eco-synth eco-flow base-check escape
+# The copy is replaced only when its content changes, since a sign-off run
+# may be reading it.
+eco-source:
+	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new && cp -r rtl tb $(ECO_SRC).new/
+	@patch -s -p1 -d $(ECO_SRC).new < eco/escape.patch
+	@if diff -r -q $(ECO_SRC).new $(ECO_SRC) > /dev/null 2>&1; then \
+	  rm -rf $(ECO_SRC).new; echo "eco-source: unchanged"; \
+	else \
+	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); echo "eco-source: eco/escape.patch applied in $(ECO_SRC)"; \
+	fi
+
+# the 1.1 RTL synthesized on its own (sign-off's files.synth)
+eco-synth: eco-source
+	@$(MAKE) --no-print-directory synth OUT=$(ECO_DIR)/flow VERILOG_FILES="$(ECO_RTL)"
+
+# the whole flow on the 1.1 RTL, to any stage (CI runs it to placement)
+ECO_FLOW_STAGE ?= place
+eco-flow: eco-source
+	@$(MAKE) --no-print-directory $(ECO_FLOW_STAGE) OUT=$(ECO_DIR)/flow VERILOG_FILES="$(ECO_RTL)"
+
+# The rebuilt base must equal release 1.0 by content: netlist and SPEF by
+# checksum, the GDS with its time stamps cleared. The ECO stops otherwise.
+base-check: gds
+	@key=$$(cat $(OUT)/final.key | sha256sum | cut -d' ' -f1); \
+	if [ ! -f $(OUT)/final.spef ] || [ "$$(cat $(OUT)/final.spef.key 2>/dev/null)" != "$$key" ]; then \
+	  rm -f $(OUT)/final.spef.key; \
+	  RCX_STAGE=final $(OPENROAD) flow/rcx.tcl > $(OUT)/final.rcx.log 2>&1 || { tail -n 30 $(OUT)/final.rcx.log; exit 1; }; \
+	  echo $$key > $(OUT)/final.spef.key; \
+	fi
+	python3 scripts/compare_base eco/release_1.0.sums $(OUT)/final.v $(OUT)/final.spef $(OUT)/final.gds
+
+# The ECO stage: the escape cells placed and routed on the base's final
+# database, extraction, timing repair by flavor swaps, the final database
+# and its GDS. Base cells are never moved.
+escape: base-check
+	@mkdir -p $(ECO_DIR)
+	@key=$$(cat $(OUT)/final.key eco/escape.tcl eco/escape_timing.tcl flow/rcx.tcl $(SHARED_TCL) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_DIR)/final.gds ] && [ "$$(cat $(ECO_DIR)/escape.key 2>/dev/null)" = "$$key" ]; then \
+	  echo "escape: inputs unchanged"; \
+	else \
+	  rm -f $(ECO_DIR)/escape.key $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds; \
+	  echo "escape: running, logs in $(ECO_DIR)/escape.log, escape_route.rcx.log and escape_timing.log"; \
+	  ECO_START=final ECO_DIR=$(ECO_DIR) $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD)) \
+	    eco/escape.tcl > $(ECO_DIR)/escape.log 2>&1 || { tail -n 30 $(ECO_DIR)/escape.log; exit 1; }; \
+	  grep '^eco:' $(ECO_DIR)/escape.log; \
+	  RCX_STAGE=escape_route $(ECO_OPENROAD) flow/rcx.tcl > $(ECO_DIR)/escape_route.rcx.log 2>&1 || \
+	    { tail -n 30 $(ECO_DIR)/escape_route.rcx.log; exit 1; }; \
+	  ECO_DIR=$(ECO_DIR) $(ECO_OPENROAD) eco/escape_timing.tcl > $(ECO_DIR)/escape_timing.log 2>&1 || \
+	    { tail -n 30 $(ECO_DIR)/escape_timing.log; exit 1; }; \
+	  grep '^eco:\|^escape-' $(ECO_DIR)/escape_timing.log; \
+	  mkdir -p $(ECO_ORFS_RESULTS) $(ECO_ORFS_LOGS) && cp $(ECO_DIR)/final.def $(ECO_ORFS_RESULTS)/6_final.def; \
+	  $(ORFS) FLOW_VARIANT=escape do-gds > $(ECO_DIR)/gds.log 2>&1 || { tail -n 30 $(ECO_DIR)/gds.log; exit 1; }; \
+	  cp $(ECO_ORFS_RESULTS)/6_final.gds $(ECO_DIR)/final.gds && echo $$key > $(ECO_DIR)/escape.key; \
+	fi
+
+# own checks of the final layout (release 1.1's by default): floorplan and
+# layers, scan shift through every chain, known control outputs after
+# reset, clock insertion and skew
+FINAL_DIR ?= $(ECO_DIR)
 .PHONY: check-final check-clock-tree signoff
 check-final: views
+	@ln -sf $(abspath $(OUT))/floorplan.odb $(FINAL_DIR)/floorplan.odb 2>/dev/null || true
 	TMPDIR=/tmp ORFS_VARS=$(ORFS_VARS) openroad -no_init -no_splash -exit -python \
-	  scripts/check_floorplan.py $(OUT) flow/config.mk final
-	$(MAKE) --no-print-directory check-scan SCAN_DB=$(OUT)/final.odb
-	$(MAKE) --no-print-directory check-reset RESET_NETLIST=$(OUT)/final.v
-	$(MAKE) --no-print-directory check-clock-tree
+	  scripts/check_floorplan.py $(FINAL_DIR) flow/config.mk final
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FINAL_DIR)/final.odb
+	$(MAKE) --no-print-directory check-reset RESET_NETLIST=$(FINAL_DIR)/final.v
+	$(MAKE) --no-print-directory check-clock-tree CLOCK_DIR=$(FINAL_DIR)
 
 # static IR-drop study of a grid variant (scripts/ir_study.tcl), a diagnosis
 IR_STAGE ?= place
@@ -256,16 +336,18 @@ ir-study:
 	IR_STAGE=$(IR_STAGE) IR_VARIANT="$(IR_VARIANT)" $(OPENROAD) scripts/ir_study.tcl
 
 CLOCK_STAGE ?= final
-CLOCK_SPEF ?= $(OUT)/final.spef
+CLOCK_DIR ?= $(OUT)
+CLOCK_SPEF ?= $(CLOCK_DIR)/final.spef
 check-clock-tree:
-	CHECK_STAGE=$(CLOCK_STAGE) CHECK_SPEF=$(CLOCK_SPEF) $(OPENROAD) scripts/check_clock_tree.tcl
+	CHECK_STAGE=$(CLOCK_STAGE) CHECK_SPEF=$(CLOCK_SPEF) $(subst STAGE_DIR=$(OUT),STAGE_DIR=$(CLOCK_DIR),$(OPENROAD)) \
+	  scripts/check_clock_tree.tcl
 
-# every result from a clean checkout: the flow to GDS, the hand-off views, the
-# whole sign-off and the own checks
+# every result from a clean checkout: release 1.0's flow to GDS, the escape
+# ECO on it, the hand-off views, the whole sign-off and the own checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_CORES ?= 4
 SIGNOFF_ARGS ?=
-signoff: views
+signoff: views eco-synth
 	signoff run signoff/aitne_xts.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	exit $$status
