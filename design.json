@@ -67,8 +67,7 @@
       "+test=namespace",
       "+test=key",
       "+test=backpressure",
-      "+test=errors",
-      "+test=escape",
+      "+test=errors,escape",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_media +verilator+rand+reset+2 +verilator+seed+12",
       "+test=reset_both +verilator+rand+reset+1",

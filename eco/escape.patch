@@ -143,10 +143,29 @@ index c92b542..83daffc 100644
                   app_tag[15:8], crc[7:0], crc[15:8]};
      endfunction
 diff --git a/tb/aitne_xts_tb.sv b/tb/aitne_xts_tb.sv
-index 6cbc22c..08e4baf 100644
+index 6cbc22c..79557bf 100644
 --- a/tb/aitne_xts_tb.sv
 +++ b/tb/aitne_xts_tb.sv
-@@ -154,6 +154,27 @@ module aitne_xts_tb;
+@@ -59,7 +59,10 @@ module aitne_xts_tb;
+   );
+ 
+   // run control
++  typedef string name_list [$];
++
+   string test_name;
++  name_list tests;
+   int unsigned seed;
+   real core_period;
+   real media_period;
+@@ -70,6 +73,7 @@ module aitne_xts_tb;
+   longint core_cycles;
+   longint last_activity;
+   longint cycle_budget;
++  longint budget_start;
+   logic [63:0] random_gap;
+   logic [63:0] random_egress;
+   logic [63:0] random_status;
+@@ -154,6 +158,27 @@ module aitne_xts_tb;
    egress_beat_t file_egress [$];
    logic [47:0] file_status [$];
  
@@ -174,7 +193,7 @@ index 6cbc22c..08e4baf 100644
    function automatic void clear_checkers();
      for (int t = 0; t < 64; t++)
        observed_crc[t] = 16'h0000;
-@@ -164,6 +185,8 @@ module aitne_xts_tb;
+@@ -164,6 +189,8 @@ module aitne_xts_tb;
      file_egress.delete();
      file_status.delete();
      file_check = 0;
@@ -183,7 +202,16 @@ index 6cbc22c..08e4baf 100644
    endfunction
  
    // clocks
-@@ -430,6 +453,15 @@ module aitne_xts_tb;
+@@ -348,7 +375,7 @@ module aitne_xts_tb;
+     if (core_cycles - last_activity > IDLE_LIMIT)
+       fail($sformatf("watchdog: no transfer for %0d core cycles (egress expected %0d, status expected %0d)",
+                      IDLE_LIMIT, model.expected_egress.size(), model.expected_status.size()));
+-    if (core_cycles > cycle_budget)
++    if (core_cycles - budget_start > cycle_budget)
+       fail($sformatf("cycle budget of %0d core cycles exceeded", cycle_budget));
+   end
+ 
+@@ -430,6 +457,15 @@ module aitne_xts_tb;
        observed_pi++;
        if (measure_period)
          period_times.push_back($realtime);
@@ -199,7 +227,7 @@ index 6cbc22c..08e4baf 100644
      end
      if (beat.resume)
        record_resume(beat);
-@@ -480,6 +512,31 @@ module aitne_xts_tb;
+@@ -480,6 +516,31 @@ module aitne_xts_tb;
      end
    end
  
@@ -231,7 +259,7 @@ index 6cbc22c..08e4baf 100644
    // status checker
    always @(posedge clk_core) begin
      if (!in_reset() && status_pending) begin
-@@ -511,6 +568,17 @@ module aitne_xts_tb;
+@@ -511,6 +572,17 @@ module aitne_xts_tb;
                                   status_words_seen, file_status[0], status_data));
          void'(file_status.pop_front());
        end
@@ -249,7 +277,26 @@ index 6cbc22c..08e4baf 100644
        status_words_seen++;
      end else if (status_valid && !in_reset()) begin
        status_pending = 1;
-@@ -952,6 +1020,189 @@ module aitne_xts_tb;
+@@ -592,6 +664,18 @@ module aitne_xts_tb;
+     rst_media_n = 1;
+   endtask
+ 
++  function automatic name_list split_tests(string text);
++    name_list names;
++    int start = 0;
++    for (int index = 0; index <= text.len(); index++) begin
++      if (index == text.len() || text[index] == ",") begin
++        names.push_back(text.substr(start, index - 1));
++        start = index + 1;
++      end
++    end
++    return names;
++  endfunction
++
+   task automatic start_run();
+     // Both resets fall after time zero, so the asynchronous clears see an edge whatever state the run starts in.
+     rst_core_n = 1;
+@@ -952,6 +1036,189 @@ module aitne_xts_tb;
      end
    endtask
  
@@ -439,7 +486,7 @@ index 6cbc22c..08e4baf 100644
    function automatic int pick_length();
      case (builder.rnd() % 4)
        0: return 1 + int'(builder.rnd() % 20);
-@@ -961,12 +1212,43 @@ module aitne_xts_tb;
+@@ -961,12 +1228,43 @@ module aitne_xts_tb;
      endcase
    endfunction
  
@@ -484,7 +531,7 @@ index 6cbc22c..08e4baf 100644
      start_run();
      for (int slot = 1; slot <= 4; slot++)
        builder.load_slot(slot);
-@@ -979,17 +1261,21 @@ module aitne_xts_tb;
+@@ -979,17 +1277,21 @@ module aitne_xts_tb;
      status_mode = 1;
      status_percent = 80;
      blocks = 0;
@@ -506,7 +553,7 @@ index 6cbc22c..08e4baf 100644
          builder.write(tag, builder.parked[tag], int'(builder.rnd() % 4), builder.rnd(), length,
                        int'(builder.rnd() % 8));
        end else if (choice < 76) begin
-@@ -999,12 +1285,15 @@ module aitne_xts_tb;
+@@ -999,12 +1301,15 @@ module aitne_xts_tb;
          builder.namespace_entry(int'(builder.rnd() % 4), 1 + int'(builder.rnd() % 4), builder.rnd());
          length = 0;
        end else if (choice < 86) begin
@@ -522,7 +569,7 @@ index 6cbc22c..08e4baf 100644
          builder.write(tag, 0, int'(builder.rnd() % 4), builder.rnd(), length, 0, -1, 1 + int'(builder.rnd() % 3));
        end else if (choice < 94) begin
          builder.unknown(8'h04 + 8'(builder.rnd() % 200), 1 + int'(builder.rnd() % 3));
-@@ -1019,10 +1308,30 @@ module aitne_xts_tb;
+@@ -1019,10 +1324,30 @@ module aitne_xts_tb;
          builder.write(tag, builder.rnd() % 2 == 1, 0, builder.rnd(), 0);
          length = 0;
        end
@@ -534,15 +581,15 @@ index 6cbc22c..08e4baf 100644
 +        sweep++;
 +      end
 +      iteration++;
-+      while (builder.queue.size() > 64)
-+        @(posedge clk_core);
-+    end
-+    while (sweep < SWEEP_STEPS) begin
-+      sweep_sector(sweep, int'(builder.rnd() % 64));
-+      sweep++;
        while (builder.queue.size() > 64)
          @(posedge clk_core);
      end
++    while (sweep < SWEEP_STEPS) begin
++      sweep_sector(sweep, int'(builder.rnd() % 64));
++      sweep++;
++      while (builder.queue.size() > 64)
++        @(posedge clk_core);
++    end
 +
 +    wait_idle();
 +    $display("escape mix: %s", tally_text());
@@ -553,7 +600,15 @@ index 6cbc22c..08e4baf 100644
    endtask
  
    task automatic reset_iteration(logic core, logic media, int trigger_beats, real delay, logic unloaded);
-@@ -1525,6 +1834,13 @@ module aitne_xts_tb;
+@@ -1472,6 +1797,7 @@ module aitne_xts_tb;
+     scan_en = 0;
+     scan_in = '0;
+     core_cycles = 0;
++    budget_start = 0;
+     last_activity = 0;
+     cycle_budget = 40000;
+     dma_holding = 0;
+@@ -1525,6 +1851,13 @@ module aitne_xts_tb;
      file_mismatch = "";
      file_mismatches = 0;
      model_mismatches = 0;
@@ -567,11 +622,49 @@ index 6cbc22c..08e4baf 100644
      egress_held_data = '0;
      egress_held_marks = '0;
      status_held = '0;
-@@ -1552,6 +1868,7 @@ module aitne_xts_tb;
-       "reset_media": run_reset(0, 1);
-       "reset_both": run_reset(1, 1);
-       "random": run_random();
-+      "escape": run_escape();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
+@@ -1540,20 +1873,31 @@ module aitne_xts_tb;
+     start_clocks();
+     self_test();
  
+-    case (test_name)
+-      "workload": run_workload();
+-      "split": run_split();
+-      "split_third": run_split_third();
+-      "namespace": run_namespace();
+-      "key": run_key();
+-      "backpressure": run_backpressure();
+-      "errors": run_errors();
+-      "reset_core": run_reset(1, 0);
+-      "reset_media": run_reset(0, 1);
+-      "reset_both": run_reset(1, 1);
+-      "random": run_random();
+-      default: fail($sformatf("unknown test %s", test_name));
+-    endcase
++    // a comma-separated list runs its tests in turn, each from its own reset
++    tests = split_tests(test_name);
++    foreach (tests[index]) begin
++      if (index > 0) begin
++        wait_idle();
++        if (model.expected_egress.size() != 0 || model.expected_status.size() != 0)
++          fail($sformatf("expected beats or status words left over after %s", tests[index - 1]));
++      end
++      budget_start = core_cycles;
++      case (tests[index])
++        "workload": run_workload();
++        "split": run_split();
++        "split_third": run_split_third();
++        "namespace": run_namespace();
++        "key": run_key();
++        "backpressure": run_backpressure();
++        "errors": run_errors();
++        "reset_core": run_reset(1, 0);
++        "reset_media": run_reset(0, 1);
++        "reset_both": run_reset(1, 1);
++        "random": run_random();
++        "escape": run_escape();
++        default: fail($sformatf("unknown test %s", tests[index]));
++      endcase
++    end
+ 
+     wait_idle();
+     if (model.expected_egress.size() != 0 || model.expected_status.size() != 0)
