@@ -259,7 +259,7 @@ ECO_OPENROAD = $(subst STAGE_DIR=$(OUT),STAGE_DIR=$(ECO_DIR),$(OPENROAD))
 ECO_ORFS_RESULTS = $(ORFS_WORK)/results/asap7/aitne_xts/escape
 ECO_ORFS_LOGS = $(ORFS_WORK)/logs/asap7/aitne_xts/escape
 
-.PHONY: eco-source eco-synth eco-flow base-check escape
+.PHONY: eco-source eco-synth eco-flow base-check escape-route escape
 # The copy is replaced only when its content changes, since a sign-off run
 # may be reading it.
 eco-source:
@@ -291,20 +291,30 @@ base-check: gds
 	fi
 	python3 scripts/compare_base eco/release_1.0.sums $(OUT)/final.v $(OUT)/final.spef $(OUT)/final.gds
 
-# The ECO stage: the escape cells placed and routed on the base's final
-# database, extraction, timing repair by flavor swaps, the final database
-# and its GDS. Base cells are never moved.
-escape: base-check
+# The ECO stage, in two steps that each keep a key: the escape cells placed
+# and routed on the base's final database, then extraction, timing repair by
+# flavor swaps, the final database and its GDS. Base cells are never moved.
+escape-route: base-check
 	@mkdir -p $(ECO_DIR)
-	@key=$$(cat $(OUT)/final.key eco/escape.tcl eco/escape_timing.tcl flow/rcx.tcl $(SHARED_TCL) | sha256sum | cut -d' ' -f1); \
+	@key=$$(cat $(OUT)/final.key eco/escape.tcl $(SHARED_TCL) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_DIR)/escape_route.odb ] && [ "$$(cat $(ECO_DIR)/escape_route.key 2>/dev/null)" = "$$key" ]; then \
+	  echo "escape-route: inputs unchanged"; \
+	else \
+	  rm -f $(ECO_DIR)/escape_route.key $(ECO_DIR)/escape_route.odb; \
+	  echo "escape-route: running, log in $(ECO_DIR)/escape.log"; \
+	  ECO_START=final ECO_DIR=$(ECO_DIR) $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD)) \
+	    eco/escape.tcl > $(ECO_DIR)/escape.log 2>&1 || { tail -n 30 $(ECO_DIR)/escape.log; exit 1; }; \
+	  grep '^eco:' $(ECO_DIR)/escape.log; \
+	  test -f $(ECO_DIR)/escape_route.odb && echo $$key > $(ECO_DIR)/escape_route.key; \
+	fi
+
+escape: escape-route
+	@key=$$(cat $(ECO_DIR)/escape_route.key eco/escape_timing.tcl flow/rcx.tcl $(SHARED_TCL) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(ECO_DIR)/final.gds ] && [ "$$(cat $(ECO_DIR)/escape.key 2>/dev/null)" = "$$key" ]; then \
 	  echo "escape: inputs unchanged"; \
 	else \
 	  rm -f $(ECO_DIR)/escape.key $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds; \
-	  echo "escape: running, logs in $(ECO_DIR)/escape.log, escape_route.rcx.log and escape_timing.log"; \
-	  ECO_START=final ECO_DIR=$(ECO_DIR) $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD)) \
-	    eco/escape.tcl > $(ECO_DIR)/escape.log 2>&1 || { tail -n 30 $(ECO_DIR)/escape.log; exit 1; }; \
-	  grep '^eco:' $(ECO_DIR)/escape.log; \
+	  echo "escape: running, logs in $(ECO_DIR)/escape_route.rcx.log, escape_timing.log and gds.log"; \
 	  RCX_STAGE=escape_route $(ECO_OPENROAD) flow/rcx.tcl > $(ECO_DIR)/escape_route.rcx.log 2>&1 || \
 	    { tail -n 30 $(ECO_DIR)/escape_route.rcx.log; exit 1; }; \
 	  ECO_DIR=$(ECO_DIR) $(ECO_OPENROAD) eco/escape_timing.tcl > $(ECO_DIR)/escape_timing.log 2>&1 || \

@@ -1083,6 +1083,13 @@ runs to 6. The workload run prints ``FIGURE sector_cycles N``, held to 900.
      - Guard and reference-tag faults, early and late ingress_last, continuation without park, new
        command over a park, each malformed packet, beats without ingress_first.
      - Codes 1, 2 and 5 to 8, inverted guards, the order of status-only words.
+   * - escape (after errors, in the same run)
+     - Sectors with the application tag 0xFFFF and a wrong guard, a wrong reference tag or both, mixed
+       with checked ones, the 16 tags one bit away from 0xFFFF with a wrong guard, and escaped sectors
+       that are split, resumed over a failing partial CRC, truncated, in a slot without keys or across
+       a K1 reload.
+     - Codes 0 and 1 to 5 as the escape rules give them, the new guard against the CRC of the egress
+       ciphertext (inverted exactly when the code is not 0) and the application tag passed through.
    * - reset_core, reset_media, reset_both
      - The run's own reset input, or both, always at the minimum length: at power-up from a random
        start state, in mid-traffic, during a key load and in mid-packet, with an egress beat or status
@@ -1093,8 +1100,10 @@ runs to 6. The workload run prints ``FIGURE sector_cycles N``, held to 900.
        namespaces unloaded after reset, beats discarded up to ingress_first, no credit beyond the
        FIFO's 32 entries, normal traffic after reloading.
    * - random (two seeds)
-     - Mixed random traffic of every packet kind.
-     - Every beat and status word.
+     - Mixed random traffic of every packet kind. A third of the sectors carry the application tag
+       0xFFFF, with wrong guards and reference tags at random, and a fixed sweep sends each tag one bit
+       away from 0xFFFF with a wrong guard.
+     - Every beat and status word, code 1 for each of the 16 tags one bit away.
 
 The sector period is the interval between the PI beats of consecutive sectors, in core cycles,
 averaged over 12 sectors after 4 sectors of warm-up. The resume latency cannot be seen at the ports directly. The split runs drive

@@ -398,6 +398,14 @@ proc center {inst} {
 }
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fill_rows [dict create]
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend fill_rows [$box yMin] [list $inst [$box xMin] [$box xMax]]
+  }
+}
+
 set fill_removed 0
 set targets [dict create]
 foreach inst $added {
@@ -410,7 +418,7 @@ foreach inst $added {
     }
     foreach other [$net getITerms] {
       set peer [$other getInst]
-      if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE" || [$peer getPlacementStatus] eq "UNPLACED"} {
+      if {$peer eq $inst || [$peer getPlacementStatus] in {NONE UNPLACED}} {
         continue
       }
       lassign [center $peer] x y
@@ -424,18 +432,24 @@ foreach inst $added {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 
+  # fill out of a window of 3 um either side and a row below to two above
   set margin [expr {3 * $dbu}]
   set width [[$inst getMaster] getWidth]
-  foreach other [$block getInsts] {
-    if {![string match FILLER* [[$other getMaster] getName]]} {
+  dict for {row fills} $fill_rows {
+    if {$row < $y - $row_height || $row >= $y + 2 * $row_height} {
       continue
     }
-    set box [$other getBBox]
-    if {[$box xMax] > $x - $margin && [$box xMin] < $x + $width + $margin &&
-        [$box yMax] > $y - $row_height && [$box yMin] < $y + 2 * $row_height} {
-      odb::dbInst_destroy $other
-      incr fill_removed
+    set kept {}
+    foreach fill $fills {
+      lassign $fill other left right
+      if {$right > $x - $margin && $left < $x + $width + $margin} {
+        odb::dbInst_destroy $other
+        incr fill_removed
+      } else {
+        lappend kept $fill
+      }
     }
+    dict set fill_rows $row $kept
   }
 }
 
