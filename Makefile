@@ -259,7 +259,7 @@ ECO_OPENROAD = $(subst STAGE_DIR=$(OUT),STAGE_DIR=$(ECO_DIR),$(OPENROAD))
 ECO_ORFS_RESULTS = $(ORFS_WORK)/results/asap7/aitne_xts/escape
 ECO_ORFS_LOGS = $(ORFS_WORK)/logs/asap7/aitne_xts/escape
 
-.PHONY: eco-source eco-synth eco-flow base-check escape-route escape
+.PHONY: eco-source eco-synth eco-netlist eco-flow base-check escape-route escape
 # The copy is replaced only when its content changes, since a sign-off run
 # may be reading it.
 eco-source:
@@ -271,9 +271,27 @@ eco-source:
 	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); echo "eco-source: eco/escape.patch applied in $(ECO_SRC)"; \
 	fi
 
-# the 1.1 RTL synthesized on its own (sign-off's files.synth)
+# the 1.1 RTL synthesized on its own, the start of the whole flow on it
 eco-synth: eco-source
 	@$(MAKE) --no-print-directory synth OUT=$(ECO_DIR)/flow VERILOG_FILES="$(ECO_RTL)"
+
+# Sign-off's files.synth: release 1.0's synthesized netlist with the escape
+# cells that the ECO stage adds to the layout, found there by the same
+# queries. Against the 1.1 RTL synthesized on its own, equiv leaves the CRC
+# registers undecided, because ABC maps their XOR trees differently.
+eco-netlist: synth
+	@mkdir -p $(ECO_DIR)
+	@key=$$(cat $(OUT)/synth.key eco/escape.tcl $(SHARED_TCL) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_DIR)/synth_escape.v ] && [ "$$(cat $(ECO_DIR)/synth_escape.key 2>/dev/null)" = "$$key" ]; then \
+	  echo "eco-netlist: inputs unchanged"; \
+	else \
+	  rm -f $(ECO_DIR)/synth_escape.key $(ECO_DIR)/synth_escape.v; \
+	  echo "eco-netlist: running, log in $(ECO_DIR)/synth_escape.log"; \
+	  ECO_START=synth ECO_DIR=$(ECO_DIR) ECO_NETLIST=$(ECO_DIR)/synth_escape.v $(OPENROAD) eco/escape.tcl \
+	    > $(ECO_DIR)/synth_escape.log 2>&1 || { tail -n 30 $(ECO_DIR)/synth_escape.log; exit 1; }; \
+	  grep '^eco:' $(ECO_DIR)/synth_escape.log; \
+	  test -f $(ECO_DIR)/synth_escape.v && echo $$key > $(ECO_DIR)/synth_escape.key; \
+	fi
 
 # the whole flow on the 1.1 RTL, to any stage (CI runs it to placement)
 ECO_FLOW_STAGE ?= place
@@ -357,7 +375,7 @@ check-clock-tree:
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_CORES ?= 4
 SIGNOFF_ARGS ?=
-signoff: views eco-synth
+signoff: views eco-netlist eco-source
 	signoff run signoff/aitne_xts.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	exit $$status

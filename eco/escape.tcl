@@ -301,13 +301,17 @@ set reftag_loads [cone_loads $reftag_net 4]
 puts "eco: [llength $guard_loads] of [expr {[llength [$guard_net getITerms]] - 1}] guard-ok loads and [llength $reftag_loads] of [expr {[llength [$reftag_net getITerms]] - 1}] reference-tag-ok loads move"
 
 # new cells
-# Incremental global routing follows every change from here on, with the
-# layers and adjustments of the base's global routing.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.25
-global_route -start_incremental
+# On a synthesized netlist (ECO_NETLIST names the output) only the cells are
+# added. On a layout, incremental global routing follows every change from
+# here on, with the layers and adjustments of the base's global routing.
+set netlist_only [info exists ::env(ECO_NETLIST)]
+if {!$netlist_only} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-M7 0.25
+  global_route -start_incremental
+}
 
 set vt L
 set added {}
@@ -387,6 +391,10 @@ proc gate_ok {name net sense loads} {
 set guard_out [gate_ok guard_ok $guard_net $guard_sense $guard_loads]
 set reftag_out [gate_ok reftag_ok $reftag_net $reftag_sense $reftag_loads]
 puts "eco: [llength $added] cells added: [lmap inst $added {[$inst getMaster] getName}]"
+if {$netlist_only} {
+  write_verilog $::env(ECO_NETLIST)
+  exit
+}
 
 # placement
 # Each new cell goes to the mean place of the cells that it connects, where
