@@ -63,8 +63,21 @@ check-macros: platform
 	@TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_COPY) yosys -c flow/check_macros.tcl > build/check/macros.log 2>&1; \
 	status=$$?; grep -E "error|ERROR|check-macros:" build/check/macros.log; exit $$status
 
-# synthesis by ORFS
+# synthesis by ORFS, or a given synthesized database (SYNTH_DB, with its
+# netlist beside it) in its place, for the flow on the ECO's netlist
 synth: platform
+ifneq ($(SYNTH_DB),)
+	@mkdir -p $(OUT)
+	@key=$$(cat build/platform/asap7.key $(SYNTH_DB) flow/config.mk constraints/func.sdc | sha256sum | cut -d' ' -f1); \
+	if [ -f $(OUT)/synth.odb ] && [ "$$(cat $(OUT)/synth.key 2>/dev/null)" = "$$key" ]; then \
+	  echo "synth: inputs unchanged"; \
+	else \
+	  rm -f $(OUT)/synth.key $(OUT)/synth.odb; \
+	  echo "synth: $(SYNTH_DB) stands in"; \
+	  $(ORFS) vars > $(OUT)/synth.log 2>&1 || { tail -n 30 $(OUT)/synth.log; exit 1; }; \
+	  cp $(SYNTH_DB) $(OUT)/synth.odb && cp $(basename $(SYNTH_DB)).v $(OUT)/synth.v && echo $$key > $(OUT)/synth.key; \
+	fi
+else
 	@mkdir -p $(OUT)
 	@key=$$( { cat build/platform/asap7.key $(SYNTH_SOURCES) flow/config.mk constraints/func.sdc; echo "$(SYNTH_SOURCES)"; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(OUT)/synth.odb ] && [ "$$(cat $(OUT)/synth.key 2>/dev/null)" = "$$key" ]; then \
@@ -80,6 +93,7 @@ synth: platform
 	  cp $(ORFS_WORK)/reports/asap7/aitne_xts/base/synth_stat.txt $(OUT)/synth_stat.txt; \
 	  echo $$key > $(OUT)/synth.key; \
 	fi
+endif
 
 # own stages
 floorplan: synth
@@ -271,9 +285,12 @@ eco-source:
 	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); echo "eco-source: eco/escape.patch applied in $(ECO_SRC)"; \
 	fi
 
-# the 1.1 RTL synthesized on its own, the start of the whole flow on it
+# The 1.1 RTL synthesized on its own. ABC maps it differently from release
+# 1.0 away from the change too, and the flow on it stops at placement (one
+# media synchronizer flop 8 um outside the media area).
+ECO_RESYNTH_STAGE ?= synth
 eco-synth: eco-source
-	@$(MAKE) --no-print-directory synth OUT=$(ECO_DIR)/flow VERILOG_FILES="$(ECO_RTL)"
+	@$(MAKE) --no-print-directory $(ECO_RESYNTH_STAGE) OUT=$(ECO_DIR)/resynth VERILOG_FILES="$(ECO_RTL)"
 
 # Sign-off's files.synth: release 1.0's synthesized netlist with the escape
 # cells that the ECO stage adds to the layout, found there by the same
@@ -290,13 +307,13 @@ eco-netlist: synth
 	  ECO_START=synth ECO_DIR=$(ECO_DIR) ECO_NETLIST=$(ECO_DIR)/synth_escape.v $(OPENROAD) eco/escape.tcl \
 	    > $(ECO_DIR)/synth_escape.log 2>&1 || { tail -n 30 $(ECO_DIR)/synth_escape.log; exit 1; }; \
 	  grep '^eco:' $(ECO_DIR)/synth_escape.log; \
-	  test -f $(ECO_DIR)/synth_escape.v && echo $$key > $(ECO_DIR)/synth_escape.key; \
+	  test -f $(ECO_DIR)/synth_escape.v && test -f $(ECO_DIR)/synth_escape.odb && echo $$key > $(ECO_DIR)/synth_escape.key; \
 	fi
 
-# the whole flow on the 1.1 RTL, to any stage (CI runs it to placement)
+# the whole flow on the 1.1 netlist, to any stage (CI runs it to placement)
 ECO_FLOW_STAGE ?= place
-eco-flow: eco-source
-	@$(MAKE) --no-print-directory $(ECO_FLOW_STAGE) OUT=$(ECO_DIR)/flow VERILOG_FILES="$(ECO_RTL)"
+eco-flow: eco-netlist
+	@$(MAKE) --no-print-directory $(ECO_FLOW_STAGE) OUT=$(ECO_DIR)/flow SYNTH_DB=$(ECO_DIR)/synth_escape.odb
 
 # The rebuilt base must equal release 1.0 by content: netlist and SPEF by
 # checksum, the GDS with its time stamps cleared. The ECO stops otherwise.

@@ -393,6 +393,7 @@ set reftag_out [gate_ok reftag_ok $reftag_net $reftag_sense $reftag_loads]
 puts "eco: [llength $added] cells added: [lmap inst $added {[$inst getMaster] getName}]"
 if {$netlist_only} {
   write_verilog $::env(ECO_NETLIST)
+  write_db [file rootname $::env(ECO_NETLIST)].odb
   exit
 }
 
