@@ -163,7 +163,7 @@ ci:
 	step flow $(MAKE) --no-print-directory eco-flow NUM_CORES=8; \
 	wait; \
 	step early signoff run signoff/aitne_xts.toml --early $(ECO_DIR)/flow/place.odb --out $(CI_OUT)/early; \
-	step floorplan $(MAKE) --no-print-directory check-floorplan OUT=$(ECO_DIR)/flow; \
+	step floorplan $(MAKE) --no-print-directory check-floorplan OUT=$(ECO_DIR)/flow SYNTH_DB=$(ECO_DIR)/synth_escape.odb; \
 	passed=$$(grep -c '^pass' $(CI_OUT)/steps); failed=$$(grep -c '^fail' $(CI_OUT)/steps); \
 	cat $(CI_OUT)/steps; echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
