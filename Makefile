@@ -128,6 +128,14 @@ picture: $(PICTURE_STAGE)
 	  openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(OUT)/picture.log 2>&1
 	@test -s $(PICTURE) || { cat $(OUT)/picture.log; exit 1; }
 
+# layout picture of release 1.1's final layout
+.PHONY: eco-picture
+eco-picture: escape
+	@mkdir -p $(dir $(PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(CURDIR)/$(ECO_DIR)/final.odb PICTURE_PNG=$(CURDIR)/$(PICTURE) \
+	  openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(ECO_DIR)/picture.log 2>&1
+	@test -s $(PICTURE) || { cat $(ECO_DIR)/picture.log; exit 1; }
+
 # unit placement picture and table of a stage, the placement by default
 UNITS_STAGE ?= place
 UNITS_PICTURE ?= doc/images/units.png
