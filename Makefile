@@ -339,7 +339,7 @@ base-check: gds
 # flavor swaps, the final database and its GDS. Base cells are never moved.
 escape-route: base-check
 	@mkdir -p $(ECO_DIR)
-	@key=$$(cat $(OUT)/final.key eco/escape.tcl $(SHARED_TCL) | sha256sum | cut -d' ' -f1); \
+	@key=$$(cat $(OUT)/final.key eco/escape.tcl eco/escape_reroute.txt $(SHARED_TCL) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(ECO_DIR)/escape_route.odb ] && [ "$$(cat $(ECO_DIR)/escape_route.key 2>/dev/null)" = "$$key" ]; then \
 	  echo "escape-route: inputs unchanged"; \
 	else \

@@ -499,6 +499,26 @@ foreach inst $added {
     }
   }
 }
+# Detailed routing stopped on DRT-1231 (a pin without access point) at
+# untouched pins, as it can in an ECO on a routed block; the nets of the
+# pins listed in eco/escape_reroute.txt are routed again as well.
+set reroute [open eco/escape_reroute.txt]
+foreach line [split [read $reroute] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set slash [string last "/" $line]
+  set iterm [[find_inst [string range $line 0 [expr {$slash - 1}]]] findITerm [string range $line [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: $line in eco/escape_reroute.txt is not a connected pin"
+  }
+  if {[lsearch -exact $changed [$iterm getNet]] < 0} {
+    lappend changed [$iterm getNet]
+  }
+}
+close $reroute
+
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
