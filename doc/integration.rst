@@ -266,3 +266,23 @@ Key store
 The 32 key slots live in the ten key macros of the round ring, two per stage. Their memory map is given
 in the key-store memory map document. Keys are written only through configuration packets on the
 ingress port, and no test or debug path reads them out.
+
+
+Changes from release 1.0
+========================
+
+Release 1.1 changes one status behaviour. A sector whose PI carries the application tag 0xFFFF is not
+checked, so it reports neither code 1 (guard error) nor code 2 (reference tag error), and its new guard
+is inverted only when code 3, 4 or 5 applies. Every other sector is checked as before, and the ports,
+packet formats, status word and ordering are unchanged. The outcomes where the escape meets a split,
+resumed or truncated sector and the key faults are given in the interface specification (Status,
+Ordering and contention). A host that never writes the tag 0xFFFF sees no difference.
+
+The change is an ECO on release 1.0's routed layout (``runs/14_escape_eco.rst``). Ten standard cells
+are added next to the guard checker's registers, and the ports, pin shapes and order, outline, the
+place of every release 1.0 cell and the clock trees are to be kept, which the sign-off's ``frozen``
+check judges.
+
+The views of release 1.1 are made by ``make views`` from the ECO layout and have not been built yet,
+so ``views/`` and the figures above are still release 1.0's. Which views change, and by how much, is
+given here once they are.

@@ -122,3 +122,12 @@ database.
      - 0
      - 0 router markers, 0 judged DRC markers
      - 27,425 (global route)
+   * - 14 release 1.0 rebuilt from the committed files, then the escape ECO on it
+     - base: final layout and GDS, equal to release 1.0 by content; ECO: detailed routing of the
+       escape nets stopped twice on DRT-1231, third run in progress
+     - base as run 13 (its final database is release 1.0's)
+     - 0
+     - base as run 13
+     - 0
+     - base: 0 router violations after 10 iterations
+     - base 27,425; ten cells added by the ECO

@@ -11,19 +11,45 @@ the memory release that no longer ships the 256x128 SRAM.
 
 ![layout](doc/images/layout.png)
 
-The final routed layout of run 13 (`runs/13_routing_4.rst`), made by `make picture`: cells in
-green, SRAM macros in pale green, signal wires on M2 (red) to M4 (blue) and above. The empty
-north-east corner is the fuse-bank keep-out.
+The final routed layout of release 1.0 (run 13, `runs/13_routing_4.rst`), made by `make picture`:
+cells in green, SRAM macros in pale green, signal wires on M2 (red) to M4 (blue) and above. The empty
+north-east corner is the fuse-bank keep-out. Release 1.1's picture (`make eco-picture`) follows its
+ECO layout.
 
 ## Status
 
-The design is **signed off**: the last whole `signoff run` (run 13, `signoff run --record` on the
-final layout) ended `SIGNOFF PASS` with 30 checks passed and nothing pending (`signoff/pending` is
-empty). The own checks of the final layout (floorplan, scan shift, four-state reset and clock tree,
-run one by one with the commands that `make check-final` calls) pass. Figures come from the runs named in the last column. Run 13 is the flow of
-commit `2a34812` from global routing through detailed routing, the ECO stage of `0cf6103`, then the
-GDS and views; synthesis to the clock tree are those of run 12 (flow of `a1b8a2b`), on the RTL of the
-freeze `21cc135`. Its figures are committed at `f63e884`.
+Release 1.0 is signed off and handed off. Release 1.1 is **not signed off yet**.
+
+Release 1.1 changes one function: a sector whose PI carries the application tag 0xFFFF (the escape
+value of Type 1 protection) is not checked and reports neither code 1 nor code 2 (the interface
+specification, Status). It is made as an ECO on release 1.0's routed layout. The RTL and testbench
+change is `eco/escape.patch`, applied by `make eco-source` to a copy of `rtl/` and `tb/`, which stay as
+release 1.0 built them, so that `make gds` rebuilds release 1.0's layout from the committed files. The
+ECO stage (`eco/escape.tcl`, `eco/escape_timing.tcl`) finds the points of the change by query, adds
+the escape as ten standard cells next to the guard checker's registers, routes the new and changed
+nets and repairs timing by flavor swaps of data cells. The sign-off configuration judges the ECO
+layout, with a `[frozen]` table on the base's final database.
+
+State of release 1.1 at this commit (run 14, `runs/14_escape_eco.rst`):
+
+| item | state |
+|---|---|
+| function on the patched RTL (`signoff run --only lock,design,bench,coverage,mutants,faults`) | pass: bench 16 of 16 with the escape test after `errors` and the random runs' escaped sectors, coverage 3 of 3, mutants 2 of 2 (one control survivor, as in release 1.0), faults 3 of 3 including `escape_middle_bit` and `escape_fffe` |
+| model tests (`python3 -m pytest model`) | 31 passed, 7 of them on the escape |
+| release 1.0 rebuilt from the committed files (`make gds`, 4 h 8 min) and compared by content (`make base-check`) | equal: netlist SHA-256 equal, SPEF and GDS equal once their written dates are set to the release's (00:53:45 and 00:51:52) |
+| flow on the 1.1 netlist through placement, early sign-off and floorplan check (CI) | pass (`signoff run --early`: 5 checks; floorplan check 14 of 14) |
+| ECO stage, detailed routing of the escape nets | not finished: stopped twice on DRT-1231 at untouched pins, third run with both pins rerouted started |
+| ECO timing, final database, GDS, views, `signoff run --record`, `--release` | not run |
+| trial checks of the escape logic on a trial ECO of the base's placement | `equiv` 6 of 6 against `files.synth`, `rtl` against the patched RTL passed (32 CRC points rest on random cycles) |
+
+CI (`bash .ci/run`) passed on a clean clone of `0465d29` with an empty HOME in 32.5 min (6 steps).
+
+The figures below are those of release 1.0 (run 13). Run 13 is the flow of commit `2a34812` from
+global routing through detailed routing, the ECO stage of `0cf6103`, then the GDS and views; synthesis
+to the clock tree are those of run 12 (flow of `a1b8a2b`), on the RTL of the freeze `21cc135`. Its
+figures are committed at `f63e884`. Its last whole `signoff run --record` ended `SIGNOFF PASS` with 30
+checks passed, and the release bars (`signoff run --release`) on the same layout ended `SIGNOFF PASS`
+with 31 (`runs/release_1.0.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -59,17 +85,32 @@ freeze `21cc135`. Its figures are committed at `f63e884`.
 | mutants caught, all / control | 85% / 70% | 100% (30 of 30) / 95% (19 of 20) | run 13 (`mutants`) |
 | coverage, lines / branches | 90% / 90% | 100% / 100% (1,216 lines, 728 branches) | run 13 (`coverage`) |
 
-What is closed: everything that the requirements and the locked limits ask of the block. The
-function (bench, coverage, mutants), the memory release, the constraints by mode, timing in both modes
-at every corner on extracted parasitics, the electrical limits, the clock checks, static IR drop,
-routing, DRC and LVS of the final layout, the logic checks on the final netlist, the hand-off views
-(`make views`, the small views committed in `views/`), and the floorplan, scan, reset, SLVT and
-clock-tree targets. Nothing is open in `signoff/pending`. Release 1.0 is made: the
-release bars (`signoff run --release`) on the same layout ended `SIGNOFF PASS` with 31 checks passed
-(`runs/release_1.0.rst`, with the sizes and checksums of the GDS, netlist and SPEF).
+What is closed: release 1.0, with everything that the requirements and the locked limits ask of the
+block, and for release 1.1 the function on the patched RTL (`signoff run --only
+lock,design,bench,coverage,mutants,faults` passed, the two planted faults on the escape compare caught),
+the model's escape tests, and the flow on the 1.1 netlist through placement with its early sign-off.
 
-The RTL is frozen at commit `21cc135`, and the outline is fixed in the floorplan script. Coverage is
-part of CI from the freeze on.
+What is open:
+
+- Release 1.1's layout: the ECO stage's detailed routing, then its timing repair at SS, TT and FF,
+  the final database, GDS and views, the `frozen` figures, `signoff run --record` and `--release` on
+  the ECO layout, the own checks of the final layout, and `runs/release_1.1.rst`. `views/` still
+  holds release 1.0's small views.
+- Findings from the review of release 1.0, kept because each needs a new placement (review rows L1 to
+  L4): ring stages 1 and 4 are placed 60 to 80 um from their key pairs and the egress assembler 90 um
+  west of the plan, so the placement does not follow the plan's loop; clk_core's tree has 429 ps of
+  insertion and 91 ps of skew at SS, balanced after routing by VT swaps of whole branches rather than
+  by the tree itself; detailed routing takes 2 h 45 min from 37,185 first-iteration violations, most
+  of them M2 end-of-line; the base has no spare cells, so no metal-only ECO is possible on it.
+- One control mutant survives (the K1 generation's reset value, argued equivalent in the
+  specification).
+- The 1.1 RTL synthesized on its own (`make eco-synth`) is not the sign-off netlist: equiv against it
+  left the CRC registers' XOR trees undecided, and the flow on it stopped at placement with a media
+  synchronizer flop 8 um outside the media area (`runs/14_escape_eco.rst`). `files.synth` is release
+  1.0's synthesized netlist with the escape cells (`make eco-netlist`).
+
+The RTL of release 1.0 is frozen at commit `21cc135` and stays in `rtl/`; release 1.1's RTL is that
+with `eco/escape.patch`. The outline is fixed in the floorplan script. Coverage is part of CI.
 
 ## Tools
 
@@ -82,12 +123,17 @@ Icarus Verilog, GNU make and Python 3 with pytest and cryptography (the model's 
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs, then `make ci` |
-| `make ci` | model tests, `signoff run --only lock,design,bench,coverage,mutants,faults`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
-| `make signoff` | every result from a clean checkout: the flow to GDS, the hand-off views, the whole `signoff run` and the own checks of the final layout |
-| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty for func mode at SS, TT and FF and for shift mode at SS, netlist, SPEF, SDC for each mode and checksums (`doc/integration.rst`); the small ones are committed in `views/` |
+| `make ci` | model tests, the patched copy (`make eco-source`), `signoff run --only lock,design,bench,coverage,mutants,faults` on it, the flow on the 1.1 netlist through placement, `signoff run --early` on that placement and the floorplan check |
+| `make signoff` | every result from a clean checkout: release 1.0's flow to GDS, the base comparison, the escape ECO, release 1.1's hand-off views, the whole `signoff run` and the own checks of the final layout |
+| `make views` | release 1.1's hand-off views in `build/views` from the ECO layout: GDS, LEF, Liberty for func mode at SS, TT and FF and for shift mode at SS, netlist, SPEF, SDC for each mode and checksums (`doc/integration.rst`); the small ones are committed in `views/` |
+| `make views-1.0` | release 1.0's views, from the rebuilt base, in `build/views_1.0` |
+| `make gds` | release 1.0's layout, rebuilt from the committed files (`build/flow`) |
+| `make base-check` | compares the rebuilt base with release 1.0: netlist and SPEF by SHA-256, the GDS with its dates cleared (`scripts/compare_base`, `eco/release_1.0.sums`) |
+| `make escape-route`, `make escape` | the ECO stage on the base's final database: placement and routing of the escape cells, then extraction, timing repair, the final database and GDS (`build/eco`) |
+| `make eco-source`, `make eco-netlist`, `make eco-flow`, `make eco-synth` | the patched RTL and testbench in `build/eco/src`, release 1.0's synthesized netlist with the escape cells (sign-off's `files.synth`), the whole flow on that netlist (`ECO_FLOW_STAGE=`, placement by default), and the 1.1 RTL synthesized on its own |
 | `python3 -m pytest model` | reference model and its known-answer tests |
 | `make check-macros` | elaborates the RTL against the release's macros; fails on a withdrawn shape |
-| `make synth floorplan macros pdn scan place cts grt route eco final gds` | the flow stage by stage; each stage saves `build/flow/STAGE.odb` and reruns only when its inputs change |
+| `make synth floorplan macros pdn scan place cts grt route eco final gds` | release 1.0's flow stage by stage; each stage saves `build/flow/STAGE.odb` and reruns only when its inputs change (with `OUT=` and `SYNTH_DB=` the same stages on another netlist) |
 | `make check-floorplan` | utilization, SLVT share, keep-out, pin sides, macro orientation, chains and routing layers of the placed design |
 | `make check-final` | the same on the final layout, scan shift through every chain of the final netlist, the four-state reset simulation and the clock-tree check |
 | `make check-scan`, `make check-reset`, `make check-clock-tree` | scan shift (`SCAN_DB=`), four-state reset simulation (`RESET_NETLIST=`), clock insertion and skew |
@@ -96,7 +142,7 @@ Icarus Verilog, GNU make and Python 3 with pytest and cryptography (the model's 
 | `make picture` | the layout picture from the final database |
 | `make units-picture` | the placement picture by unit, with a table of where each unit landed |
 | `make ir-map` | the static IR-drop map from the last sign-off run's voltages |
-| `signoff run signoff/aitne_xts.toml --only bench --out build/signoff_bench` | the testbench on the RTL |
+| `signoff run signoff/aitne_xts.toml --only bench --out build/signoff_bench` | the testbench on the 1.1 RTL (after `make eco-source`) |
 
 `build/` holds every generated file and is not committed. It can be a link to a cache folder.
 
@@ -104,9 +150,10 @@ Icarus Verilog, GNU make and Python 3 with pytest and cryptography (the model's 
 
 | folder | contents |
 |---|---|
-| `rtl/` | the Verilog, one module per file |
+| `rtl/` | the Verilog of release 1.0, one module per file |
+| `eco/` | release 1.1: the RTL and testbench patch, the ECO stage's scripts and release 1.0's checksums |
 | `models/` | the fakeram7_64x256 model that the kit lacks |
-| `tb/` | the top-level testbench |
+| `tb/` | the top-level testbench of release 1.0 (release 1.1's is patched by `eco/escape.patch`) |
 | `model/` | the Python reference model, the ring's cycle model and the vector generator |
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `tests/faults/` | planted faults for `signoff`'s faults check |
