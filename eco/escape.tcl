@@ -3,9 +3,9 @@
 # checker's RTL patch (eco/escape.patch) is built here from a few cells: an
 # all-ones test of u_guard.s1_app_tag, ORed into the guard-ok and
 # reference-tag-ok bits of the record that enters the end-record queue. Base
-# cells keep their masters and places. Fill is taken out only where a new
-# cell goes, and the gaps are filled again. Then the new and the changed nets
-# are routed again.
+# cells keep their masters and places. As in the base flow, the fill is
+# placed after routing: it is taken out first, and put back once the new and
+# the changed nets are routed.
 set input $::env(ECO_START)
 source flow/load.tcl
 
@@ -406,16 +406,17 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set fill_rows [dict create]
+# Fill out, as the base routed without it. Routed with the fill in place,
+# the first ECO runs stopped on DRT-1231 at untouched flops' D pins, each
+# with a single access point, 90 um from the new cells.
+set fill_removed 0
 foreach inst [$block getInsts] {
   if {[string match FILLER* [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    dict lappend fill_rows [$box yMin] [list $inst [$box xMin] [$box xMax]]
+    odb::dbInst_destroy $inst
+    incr fill_removed
   }
 }
 
-set fill_removed 0
 set targets [dict create]
 foreach inst $added {
   set xs {}
@@ -440,26 +441,6 @@ foreach inst $added {
   dict set targets [$inst getName] [list $x $y]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-
-  # fill out of a window of 3 um either side and a row below to two above
-  set margin [expr {3 * $dbu}]
-  set width [[$inst getMaster] getWidth]
-  dict for {row fills} $fill_rows {
-    if {$row < $y - $row_height || $row >= $y + 2 * $row_height} {
-      continue
-    }
-    set kept {}
-    foreach fill $fills {
-      lassign $fill other left right
-      if {$right > $x - $margin && $left < $x + $width + $margin} {
-        odb::dbInst_destroy $other
-        incr fill_removed
-      } else {
-        lappend kept $fill
-      }
-    }
-    dict set fill_rows $row $kept
-  }
 }
 
 set locked {}
@@ -481,10 +462,6 @@ foreach inst $added {
     [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]]
 }
 
-set fill_before [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] FILLER*]]
-filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
-set fill_after [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] FILLER*]]
-puts "eco: $fill_removed fill cells taken out under the new cells, [expr {$fill_after - $fill_before}] put back in the gaps"
 global_connect
 check_placement -verbose
 
@@ -532,6 +509,13 @@ set route_start [clock seconds]
 detailed_route -output_drc $eco_dir/escape_route_drc.rpt -output_maze $eco_dir/escape_route_maze.log \
   -or_seed 1 -drc_report_iter_step 5 -verbose 1
 puts "eco: detailed routing took [expr {[clock seconds] - $route_start}] s"
+
+# fill after routing, as in the base's final stage
+filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
+set fill_after [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] FILLER*]]
+puts "eco: $fill_removed fill cells taken out before routing, $fill_after placed after it"
+global_connect
+check_placement -verbose
 
 write_db $eco_dir/escape_route.odb
 if {![design_is_routed]} {

@@ -82,15 +82,30 @@ untouched flop of the egress assembler's table near x = 200 um, 90 um from the n
    [ERROR DRT-1231] Pin u_egress.gen_table\[46\].entry\[5\]$_DFF_P_/D does not have access point
    [ERROR DRT-1231] Pin u_egress.gen_table\[18\].entry\[10\]$_DFF_P_/D does not have access point
 
-The first run had reached 20% of the first iteration with no violation, the second 70% with 541. As
-the ASAP7 notes of ``signoff help closing`` advise, the nets of such pins now lose their wires too
-and are routed again (``eco/escape_reroute.txt``, read by the stage). The third run, with both pins
-listed, was started at 16:23.
+The first run had reached 20% of the first iteration with no violation, the second 70% with 541.
+Both pins have a single access point in the base's database, and the base had routed them with no
+fill in place, since its final stage places the fill after routing. The nets of such pins now lose
+their wires too (``eco/escape_reroute.txt``, read by the stage), and the stage takes every fill cell
+out before it places the new cells and puts the fill back after routing, as the base flow does. A
+third run with both pins listed and the fill in place was stopped in favour of that fourth run.
+
+The fourth run placed the cells at the same sites and passed the points of the earlier stops. Its
+first iteration took 16 minutes and ended with 872 violations::
+
+   [INFO DRT-0199]   Number of violations = 872.
+
+The second iteration went over the whole design again, with 46 GB of the machine's 47 in use, and
+was at 60% with 772 violations when the session's time ran out at 17:00. It was stopped there
+unfinished, so it is not known whether this run converges, nor how long a whole ECO route takes.
+The next run should start from the same stage; if the later iterations stay this slow, the held-wire
+method of the notes (the unchanged nets made special in a scratch session, only the changed nets
+routed, and their wiring spliced back) is the alternative.
 
 What failed or went unchecked
 -----------------------------
 
-- The ECO stage has not yet finished detailed routing, so the extraction, the timing repair at SS,
+- The ECO stage has not finished detailed routing (fourth run stopped in its second iteration, 772
+  violations), so the extraction, the timing repair at SS,
   TT and FF, the final database, its GDS and release 1.1's views were not made, and no sign-off of
   the ECO layout was run (``frozen``, ``equiv``, ``rtl`` and the rest). Release 1.1 is not made.
 - The cause of the DRT-1231 stops at untouched pins was not found. Whether more such pins follow is

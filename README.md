@@ -38,7 +38,7 @@ State of release 1.1 at this commit (run 14, `runs/14_escape_eco.rst`):
 | model tests (`python3 -m pytest model`) | 31 passed, 7 of them on the escape |
 | release 1.0 rebuilt from the committed files (`make gds`, 4 h 8 min) and compared by content (`make base-check`) | equal: netlist SHA-256 equal, SPEF and GDS equal once their written dates are set to the release's (00:53:45 and 00:51:52) |
 | flow on the 1.1 netlist through placement, early sign-off and floorplan check (CI) | pass (`signoff run --early`: 5 checks; floorplan check 14 of 14) |
-| ECO stage, detailed routing of the escape nets | not finished: stopped twice on DRT-1231 at untouched pins, third run with both pins rerouted started |
+| ECO stage, detailed routing of the escape nets | not finished: two runs stopped on DRT-1231 at untouched pins; the fourth, with the fill out during routing and those pins' nets rerouted, passed those points and was stopped unfinished in its second iteration (872 violations after the first, 772 at 60% of the second) |
 | ECO timing, final database, GDS, views, `signoff run --record`, `--release` | not run |
 | trial checks of the escape logic on a trial ECO of the base's placement | `equiv` 6 of 6 against `files.synth`, `rtl` against the patched RTL passed (32 CRC points rest on random cycles) |
 
@@ -92,7 +92,7 @@ the model's escape tests, and the flow on the 1.1 netlist through placement with
 
 What is open:
 
-- Release 1.1's layout: the ECO stage's detailed routing, then its timing repair at SS, TT and FF,
+- Release 1.1's layout: the ECO stage's detailed routing (whether it converges, and its time), then its timing repair at SS, TT and FF,
   the final database, GDS and views, the `frozen` figures, `signoff run --record` and `--release` on
   the ECO layout, the own checks of the final layout, and `runs/release_1.1.rst`. `views/` still
   holds release 1.0's small views.
