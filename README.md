@@ -38,7 +38,7 @@ State of release 1.1 at this commit (run 14, `runs/14_escape_eco.rst`):
 | model tests (`python3 -m pytest model`) | 31 passed, 7 of them on the escape |
 | release 1.0 rebuilt from the committed files (`make gds`, 4 h 8 min) and compared by content (`make base-check`) | equal: netlist SHA-256 equal, SPEF and GDS equal once their written dates are set to the release's (00:53:45 and 00:51:52) |
 | flow on the 1.1 netlist through placement, early sign-off and floorplan check (CI) | pass (`signoff run --early`: 5 checks; floorplan check 14 of 14) |
-| ECO stage, detailed routing of the escape nets | not finished: two runs stopped on DRT-1231 at untouched pins; the fourth, with the fill out during routing and those pins' nets rerouted, passed those points and was stopped unfinished in its second iteration (872 violations after the first, 772 at 60% of the second) |
+| ECO stage, detailed routing of the escape nets | not finished: two runs stopped on DRT-1231 at untouched pins; the fourth, with the fill out during routing and those pins' nets rerouted, passed those points and was stopped unfinished in its second iteration (872 violations after the first, 772 at 70% of the second) |
 | ECO timing, final database, GDS, views, `signoff run --record`, `--release` | not run |
 | trial checks of the escape logic on a trial ECO of the base's placement | `equiv` 6 of 6 against `files.synth`, `rtl` against the patched RTL passed (32 CRC points rest on random cycles) |
 
