@@ -95,8 +95,8 @@ first iteration took 16 minutes and ended with 872 violations::
    [INFO DRT-0199]   Number of violations = 872.
 
 The second iteration went over the whole design again, with 46 GB of the machine's 47 in use, and
-was at 70% with 772 violations at 17:00, when it was stopped to land the work. It was stopped there
-unfinished, so it is not known whether this run converges, nor how long a whole ECO route takes.
+was at 70% with 772 violations at 17:00, when it was stopped to land the work. It
+is therefore not known whether this run converges, nor how long a whole ECO route takes.
 The next run should start from the same stage; if the later iterations stay this slow, the held-wire
 method of the notes (the unchanged nets made special in a scratch session, only the changed nets
 routed, and their wiring spliced back) is the alternative.
