@@ -302,16 +302,8 @@ puts "eco: [llength $guard_loads] of [expr {[llength [$guard_net getITerms]] - 1
 
 # new cells
 # On a synthesized netlist (ECO_NETLIST names the output) only the cells are
-# added. On a layout, incremental global routing follows every change from
-# here on, with the layers and adjustments of the base's global routing.
+# added.
 set netlist_only [info exists ::env(ECO_NETLIST)]
-if {!$netlist_only} {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2 0.45
-  set_global_routing_layer_adjustment M3 0.35
-  set_global_routing_layer_adjustment M4-M7 0.25
-  global_route -start_incremental
-}
 
 set vt L
 set added {}
@@ -503,12 +495,125 @@ foreach net $changed {
 }
 puts "eco: [llength $changed] nets routed again: [lmap net $changed {$net getName}]"
 
-global_route -end_incremental -congestion_report_file $eco_dir/escape_congestion.rpt
+# Held wiring. Detailed routing on the whole routed database reroutes every
+# net in its windows: the fourth ECO run took 18 minutes an iteration over
+# the whole die and ended its first with 872 violations. So every other
+# signal and clock net is held: its wire is detached from it, unchanged, and
+# its segments, vias and patches become special wires of the net, which the
+# global and the detailed router see as fixed shapes and do not route. After
+# routing the special wires are removed and each wire is attached again.
+# The patches (minimum-area rectangles) are read from the base's DEF, as the
+# database's wire iterator does not give them. The held nets lose their
+# global-routing guides, which the detailed router reads for every net.
+set patch_file $eco_dir/escape_patches.txt
+exec python3 eco/def_patches.py $stage_dir/$input.def $patch_file
+set patches [dict create]
+set stream [open $patch_file]
+while {[gets $stream line] >= 0} {
+  set fields [regexp -all -inline {\S+} $line]
+  dict lappend patches [lindex $fields 0] [lrange $fields 1 end]
+}
+close $stream
+
+set tech [$db getTech]
+set changed_names [dict create]
+foreach net $changed {
+  dict set changed_names [$net getName] 1
+}
+set held {}
+set held_segments 0
+set held_vias 0
+set held_patches 0
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed_names [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  if {$wire ne "NULL"} {
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via $x $y NONE
+          incr held_vias
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          incr held_segments
+        }
+      }
+    }
+    $wire detach
+  }
+  if {[dict exists $patches [$net getName]]} {
+    foreach patch [dict get $patches [$net getName]] {
+      lassign $patch layer x1 y1 x2 y2
+      odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+      incr held_patches
+    }
+    dict unset patches [$net getName]
+  }
+  # the base's routing guides, which detailed routing would follow
+  $net clearGuides
+  $net setSpecial
+  lappend held $net $wire
+}
+foreach name [dict keys $changed_names] {
+  dict unset patches $name
+}
+if {[dict size $patches] > 0} {
+  error "eco: patches of [dict size $patches] nets that are not held, such as [lindex [dict keys $patches] 0]"
+}
+puts "eco: [expr {[llength $held] / 2}] nets held with $held_segments segments, $held_vias vias and $held_patches patches"
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
+global_route -allow_congestion -congestion_report_file $eco_dir/escape_congestion.rpt
+
+# The base's access points, written by its detailed routing, are taken out:
+# with them in the database, detailed routing crashed after routing, while
+# writing its own (dbITerm::setAccessPoint), in a trial from this point.
+set access_points 0
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
+  incr access_points
+}
+puts "eco: $access_points access points of the base taken out"
 
 set route_start [clock seconds]
 detailed_route -output_drc $eco_dir/escape_route_drc.rpt -output_maze $eco_dir/escape_route_maze.log \
   -or_seed 1 -drc_report_iter_step 5 -verbose 1
 puts "eco: detailed routing took [expr {[clock seconds] - $route_start}] s"
+
+set rewired 0
+foreach {net wire} $held {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+  if {$wire ne "NULL"} {
+    $wire attach $net
+  }
+}
+if {$rewired > 0} {
+  error "eco: detailed routing wired $rewired held nets"
+}
+puts "eco: [expr {[llength $held] / 2}] held nets have their wires again"
 
 # fill after routing, as in the base's final stage
 filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
