@@ -121,6 +121,7 @@ clean-flow:
 # layout picture of a stage, the routed layout by default
 PICTURE_STAGE ?= final
 PICTURE ?= doc/images/layout.png
+ECO_PICTURE ?= doc/images/escape_eco.png
 .PHONY: picture
 picture: $(PICTURE_STAGE)
 	@mkdir -p $(dir $(PICTURE))
@@ -128,13 +129,17 @@ picture: $(PICTURE_STAGE)
 	  openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(OUT)/picture.log 2>&1
 	@test -s $(PICTURE) || { cat $(OUT)/picture.log; exit 1; }
 
-# layout picture of release 1.1's final layout
+# layout picture of release 1.1's final layout, and a window on the escape cells
+# and their nets (eco/picture.tcl)
 .PHONY: eco-picture
 eco-picture: escape
 	@mkdir -p $(dir $(PICTURE))
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(CURDIR)/$(ECO_DIR)/final.odb PICTURE_PNG=$(CURDIR)/$(PICTURE) \
 	  openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(ECO_DIR)/picture.log 2>&1
 	@test -s $(PICTURE) || { cat $(ECO_DIR)/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(CURDIR)/$(ECO_DIR)/final.odb PICTURE_PNG=$(CURDIR)/$(ECO_PICTURE) \
+	  openroad -gui -no_init -no_splash -exit eco/picture.tcl > $(ECO_DIR)/picture_eco.log 2>&1
+	@test -s $(ECO_PICTURE) || { cat $(ECO_DIR)/picture_eco.log; exit 1; }
 
 # unit placement picture and table of a stage, the placement by default
 UNITS_STAGE ?= place
@@ -339,7 +344,7 @@ base-check: gds
 # flavor swaps, the final database and its GDS. Base cells are never moved.
 escape-route: base-check
 	@mkdir -p $(ECO_DIR)
-	@key=$$(cat $(OUT)/final.key eco/escape.tcl eco/escape_reroute.txt $(SHARED_TCL) | sha256sum | cut -d' ' -f1); \
+	@key=$$(cat $(OUT)/final.key eco/escape.tcl eco/escape_reroute.txt eco/escape_blockages.txt eco/def_patches.py $(SHARED_TCL) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(ECO_DIR)/escape_route.odb ] && [ "$$(cat $(ECO_DIR)/escape_route.key 2>/dev/null)" = "$$key" ]; then \
 	  echo "escape-route: inputs unchanged"; \
 	else \

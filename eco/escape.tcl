@@ -575,6 +575,30 @@ if {[dict size $patches] > 0} {
 }
 puts "eco: [expr {[llength $held] / 2}] nets held with $held_segments segments, $held_vias vias and $held_patches patches"
 
+# Blockages where the routing of an earlier ECO run broke a rule against a
+# held shape (eco/escape_blockages.txt): the router keeps its spacing rules
+# to held shapes, but not the corner-to-corner rules. Widening the held
+# shapes by 3 nm instead was tried: on M2 and M3 it left 51 violations after
+# eight iterations, when it was stopped, and on M3 alone one violation that
+# stayed to the router's last iteration (57).
+set blockages {}
+set stream [open eco/escape_blockages.txt]
+while {[gets $stream line] >= 0} {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set fields [regexp -all -inline {\S+} $line]
+  set layer [$tech findLayer [lindex $fields 0]]
+  if {[llength $fields] != 5 || $layer eq "NULL"} {
+    error "eco: eco/escape_blockages.txt: '$line' is not LAYER XMIN YMIN XMAX YMAX"
+  }
+  lassign [lmap value [lrange $fields 1 end] {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  lappend blockages [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+}
+close $stream
+puts "eco: [llength $blockages] routing blockages from eco/escape_blockages.txt"
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
@@ -595,6 +619,10 @@ set route_start [clock seconds]
 detailed_route -output_drc $eco_dir/escape_route_drc.rpt -output_maze $eco_dir/escape_route_maze.log \
   -or_seed 1 -drc_report_iter_step 5 -verbose 1
 puts "eco: detailed routing took [expr {[clock seconds] - $route_start}] s"
+
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
 
 set rewired 0
 foreach {net wire} $held {
