@@ -11,10 +11,12 @@ needed to place, connect, time and test the block.
 Views
 =====
 
-``make views`` writes the views into ``build/views`` from the final layout. The views below come from
-the final layout of run 13 (its record in runs/), which is release 1.0 (``signoff run --release``
-ended ``SIGNOFF PASS``; sizes and checksums of the large views in the release record). The small views are also committed in ``views/``, and
-the sign-off compares them with those just built.
+``make views`` writes the views into ``build/views`` from the final layout of release 1.1, the
+escape ECO on release 1.0's layout (run 14; sizes and checksums of the large views in the release
+record, ``runs/release_1.1.rst``). ``make views-1.0`` writes release 1.0's into ``build/views_1.0``.
+The small views are also committed in ``views/``, and the sign-off compares them with those just
+built. The figures in the sections below are release 1.0's (run 13) unless a section says otherwise;
+what release 1.1 changes is listed at the end, under Changes from release 1.0.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -283,6 +285,29 @@ are added next to the guard checker's registers, and the ports, pin shapes and o
 place of every release 1.0 cell and the clock trees are to be kept, which the sign-off's ``frozen``
 check judges.
 
-The views of release 1.1 are made by ``make views`` from the ECO layout and have not been built yet,
-so ``views/`` and the figures above are still release 1.0's. Which views change, and by how much, is
-given here once they are.
+The ECO held every other cell, wire and clock-tree cell of release 1.0 (the sign-off's ``frozen``
+check: 10 cells added, 14 resized by a flavor swap, none moved or removed, 28 nets rerouted, and no
+change to ports, pins, pin order, outline, placement or clock trees). The views of release 1.1
+(``make views`` on its final layout, run 14) compare with release 1.0's as follows:
+
+.. list-table:: Views of release 1.1 against release 1.0
+   :header-rows: 1
+   :widths: 32 68
+
+   * - view
+     - change
+   * - aitne_xts.lef
+     - unchanged, byte for byte
+   * - aitne_xts_func.sdc, aitne_xts_shift.sdc
+     - the constraints are unchanged; the written copies name another reference flop for the port
+       budgets, the one that the mean-arrival rule picks on the new extraction
+   * - aitne_xts_slow.lib, aitne_xts_typical.lib, aitne_xts_fast.lib, aitne_xts_shift_slow.lib
+     - area 27,005.2 to 27,006.2 um2 (the ten cells), and some arc values in the last digits;
+       pins, arcs and their kinds are unchanged
+   * - aitne_xts.v
+     - ten new cells (``eco_escape_*``) and their nets, 14 cells of another threshold-voltage flavor
+   * - aitne_xts.spef, aitne_xts.gds
+     - the new cells and the 28 rerouted nets; new checksums in the release record
+
+The clock-tree figures (insertion, skew, port skew) are release 1.0's, since no tree cell changed,
+and the timing figures differ by under 1 ps at the ports.

@@ -122,12 +122,12 @@ database.
      - 0
      - 0 router markers, 0 judged DRC markers
      - 27,425 (global route)
-   * - 14 release 1.0 rebuilt from the committed files, then the escape ECO on it
-     - base: final layout and GDS, equal to release 1.0 by content; ECO: detailed routing of the
-       escape nets stopped twice on DRT-1231, third run in progress
-     - base as run 13 (its final database is release 1.0's)
+   * - 14 release 1.0 rebuilt from the committed files, then the escape ECO on it (release 1.1)
+     - base: final layout and GDS, equal to release 1.0 by content; ECO: ten cells, 28 nets routed
+       with every other net held, final layout, GDS, views, ``signoff run`` (``SIGNOFF PASS``)
+     - +6.3 (sign-off, func, SS); shift mode +524
      - 0
-     - base as run 13
+     - +5.0 (FF)
      - 0
-     - base: 0 router violations after 10 iterations
-     - base 27,425; ten cells added by the ECO
+     - 0 router markers, 0 judged DRC markers
+     - base 27,425; ECO: 10 cells added, 14 resized, 28 nets rerouted
