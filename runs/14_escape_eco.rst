@@ -88,7 +88,7 @@ of an untouched flop of the egress assembler's table near x = 200 um, 90 um from
 With those pins' nets rerouted too and the fill out during routing, the fourth run passed those
 points, but the router went over the whole die in each iteration: 17 min 40 s for the first, which
 ended with 872 violations (most on M1 and M2, spacing and shorts), and 772 at 70% of the second, with
-46 GB of the machine's 47 in use, when it was stopped at the end of the previous session.
+46 GB of the machine's 47 in use, when it was stopped.
 
 Held wiring (runs 5 to 7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -127,12 +127,11 @@ iterations. ``signoff run --record`` on it failed two checks, all else passing::
 
 Each of the seven corner-spacing markers lies between a changed net and a held one; the DRC marker is
 one of them, between an M3 patch that the router put under a via of ``net7559`` and the line end of
-the held net ``_045158_`` (18 nm apart in x and 8 nm in y, 19.7 nm corner to corner). The router keeps
-its spacing rules to the held shapes, but not the LEF's corner-to-corner rule of M3 (20 nm). Two
-remedies were tried. Widening every held shape on M2 and M3 by 3 nm for the routers (run 6) left 51
+the held net ``_045158_`` (18 nm apart in x and 8 nm in y, 19.7 nm corner to corner). The router, whose
+own count ended at 0, did not keep the LEF's corner-to-corner rule of M3 (20 nm) against the held
+shapes. Two remedies were tried. Widening every held shape on M2 and M3 by 3 nm for the routers (run 6) left 51
 violations after eight iterations, 41 of them on M2 (spacing, shorts, end-of-line keep-out), and was
-stopped; on M3 alone
-one violation stayed to the router's last iteration (57), and the stage would have stopped.
+stopped; on M3 alone one violation stayed to the router's last iteration (57).
 A 100 nm M3 blockage on each of the seven markers during routing (``eco/escape_blockages.txt``, taken
 out again after detailed routing) routed clean in 92 s (run 7), and ``signoff run --only routing`` on
 that database passed 6 of 6 items in 506 s. ``make escape-route`` with the committed files then gave
