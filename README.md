@@ -48,8 +48,8 @@ State of release 1.1 at this commit (run 14, `runs/14_escape_eco.rst`; release r
 | model tests (`python3 -m pytest model`) | 31 passed, 7 of them on the escape |
 | flow on the 1.1 netlist through placement, early sign-off and floorplan check (CI) | pass (`signoff run --early`: 5 checks; floorplan check 14 of 14) |
 
-CI (`bash .ci/run`) passed on a clean clone of `0465d29` with an empty HOME in 32.5 min (6 steps).
-{{CI}}
+CI (`bash .ci/run`) passed on a clean clone of `19b7eb7` with an empty HOME in 24.2 min (6 steps); later
+commits change only the records and this README.
 
 The figures below are release 1.1's, from run 14's `signoff run --record` on commit `09f4239`
 (figures committed at `a78a177`) and the own checks on the same layout. Where release 1.0 (run 13,
