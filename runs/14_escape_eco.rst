@@ -241,8 +241,10 @@ What failed or went unchecked
   places of the first layout are kept out by blockages read from that layout's sign-off markers; a
   later ECO on this layout needs the same round (route, sign-off's routing check, blockages), and
   widening the held shapes did not converge.
-- The DRC deck ran on 103 of the die's 512 windows, as sign-off draws them; the others were not
-  checked by the deck. Sign-off's routing check, which found the seven corner markers, covers every
+- The DRC deck ran on 103 of the die's 512 windows, as sign-off draws them. Two more draws of the
+  final GDS, ``signoff run --only drc --seed 2`` and ``--seed 3`` in folders of their own, passed 3 of
+  3 items each (536 and 535 s); the windows that none of the three draws reached were not checked by
+  the deck. Sign-off's routing check, which found the seven corner markers, covers every
   net.
 - Before that fix, routing of the whole database did not finish (runs 1 to 4), and the cause of its
   DRT-1231 stops at untouched pins was not found.

@@ -106,6 +106,8 @@ What is open:
   blockages from sign-off's routing markers (`eco/escape_blockages.txt`). Another ECO on this layout
   needs the same round.
 - The DRC deck runs on 103 of the die's 512 windows, as sign-off draws them (release 1.0 likewise).
+  Two more draws on release 1.1's GDS (`signoff run --only drc --seed 2` and `--seed 3`, own
+  folders) passed too; the windows that no draw reached were not checked by the deck.
 - `make signoff` from a clean checkout (release 1.0's flow for about four hours, then the ECO) was
   not run as one command; its parts were run in order from the committed files.
 - Findings from the review of release 1.0, kept because each needs a new placement (review rows L1 to
