@@ -77,6 +77,8 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
+workload = "test=workload"
+from_ns = 0
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram7_64x256 = 3.0
 
@@ -91,3 +93,16 @@ max = 6
 [[goal]]
 figure = "die_area_um2"
 max = 49050
+
+[[goal]]
+figure = "bench_sector_cycles"
+max = 775
+
+[[goal]]
+figure = "workload_ns"
+min = 11900
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 47.0

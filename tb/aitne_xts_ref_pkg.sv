@@ -204,7 +204,16 @@ package aitne_xts_ref_pkg;
   typedef struct packed {
     logic [47:0] word;
     logic [31:0] pi_needed;
+    logic [15:0] app_tag;
+    logic guard_wrong;
+    logic reftag_wrong;
   } status_entry_t;
+
+  typedef struct packed {
+    logic [15:0] app_tag;
+    logic bad_guard;
+    logic bad_ref;
+  } sector_plan_t;
 
   typedef struct packed {
     logic [255:0] data;
@@ -304,10 +313,14 @@ package aitne_xts_ref_pkg;
       return expected_egress.size() == 0 && expected_status.size() == 0 && parse_state == PARSE_HEADER;
     endfunction
 
-    function void push_status(logic [5:0] tag, int code, logic [31:0] lba);
+    function void push_status(logic [5:0] tag, int code, logic [31:0] lba, logic [15:0] app_tag = 16'h0000,
+                              logic guard_wrong = 0, logic reftag_wrong = 0);
       status_entry_t entry;
       entry.word = {lba, 4'h0, 4'(code), 2'b00, tag};
       entry.pi_needed = predicted_pi;
+      entry.app_tag = app_tag;
+      entry.guard_wrong = guard_wrong;
+      entry.reftag_wrong = reftag_wrong;
       expected_status.push_back(entry);
     endfunction
 
@@ -407,14 +420,22 @@ package aitne_xts_ref_pkg;
       logic [15:0] app_tag;
       logic [31:0] host_ref;
       logic [15:0] new_guard;
+      logic guard_wrong;
+      logic reftag_wrong;
+      logic escaped;
       int code;
       host_guard = {pi[7:0], pi[15:8]};
       app_tag = {pi[23:16], pi[31:24]};
       host_ref = {pi[39:32], pi[47:40], pi[55:48], pi[63:56]};
+      guard_wrong = host_guard != sec_plain_crc;
+      reftag_wrong = host_ref != sec_expected_ref;
+
+      // application tag ffffh escapes the guard and reference tag checks
+      escaped = app_tag == 16'hffff;
       code = 0;
-      if (host_guard != sec_plain_crc)
+      if (guard_wrong && !escaped)
         code = 1;
-      if (host_ref != sec_expected_ref)
+      if (reftag_wrong && !escaped)
         code = 2;
       if (sec_key_missing)
         code = 3;
@@ -439,7 +460,7 @@ package aitne_xts_ref_pkg;
       beat.index = 9'd256;
       expected_egress.push_back(beat);
       predicted_pi++;
-      push_status(cmd_tag, code, sec_lba);
+      push_status(cmd_tag, code, sec_lba, app_tag, guard_wrong, reftag_wrong);
       sec_in_pi = 0;
       if (cmd_remaining > 0)
         start_sector(sec_lba + 1, sec_expected_ref + 1);
@@ -665,6 +686,7 @@ package aitne_xts_ref_pkg;
     int index [64];
     logic [31:0] expected_ref [64];
     int beat_gap;
+    sector_plan_t plan [$];
 
     function new(int unsigned seed);
       state = 64'h9e3779b97f4a7c15 ^ {32'h0, seed};
@@ -696,21 +718,43 @@ package aitne_xts_ref_pkg;
         parked[t] = 0;
     endfunction
 
+    // the next sector made takes its application tag and faults from the front of the plan
+    function void plan_sector(logic [15:0] app_tag, logic bad_guard = 0, logic bad_ref = 0);
+      sector_plan_t entry;
+      entry.app_tag = app_tag;
+      entry.bad_guard = bad_guard;
+      entry.bad_ref = bad_ref;
+      plan.push_back(entry);
+    endfunction
+
     function void sector(int tag, logic [31:0] host_ref, logic bad_guard, logic bad_ref);
       logic [15:0] crc;
       logic [15:0] app_tag;
       logic [31:0] ref_field;
       logic [127:0] data;
+      logic planned;
+      logic guard_fault;
+      logic reftag_fault;
+      sector_plan_t entry;
+      planned = plan.size() > 0;
+      entry = '0;
+      if (planned)
+        entry = plan.pop_front();
+      guard_fault = bad_guard || entry.bad_guard;
+      reftag_fault = bad_ref || entry.bad_ref;
+
       crc = 16'h0000;
       for (int b = 0; b < 256; b++) begin
         data = {rnd(), rnd(), rnd(), rnd()};
         blocks[tag][b] = data;
         crc = crc_block(crc, data);
       end
-      if (bad_guard)
+      if (guard_fault)
         crc = crc ^ (16'h0001 << (rnd() % 16));
       app_tag = 16'(rnd());
-      ref_field = bad_ref ? host_ref ^ (32'h1 << (rnd() % 32)) : host_ref;
+      if (planned)
+        app_tag = entry.app_tag;
+      ref_field = reftag_fault ? host_ref ^ (32'h1 << (rnd() % 32)) : host_ref;
       pi[tag] = {ref_field[7:0], ref_field[15:8], ref_field[23:16], ref_field[31:24], app_tag[7:0],
                  app_tag[15:8], crc[7:0], crc[15:8]};
     endfunction
