@@ -63,21 +63,8 @@ check-macros: platform
 	@TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_COPY) yosys -c flow/check_macros.tcl > build/check/macros.log 2>&1; \
 	status=$$?; grep -E "error|ERROR|check-macros:" build/check/macros.log; exit $$status
 
-# synthesis by ORFS, or a given synthesized database (SYNTH_DB, with its
-# netlist beside it) in its place, for the flow on the ECO's netlist
+# synthesis by ORFS
 synth: platform
-ifneq ($(SYNTH_DB),)
-	@mkdir -p $(OUT)
-	@key=$$(cat build/platform/asap7.key $(SYNTH_DB) flow/config.mk constraints/func.sdc | sha256sum | cut -d' ' -f1); \
-	if [ -f $(OUT)/synth.odb ] && [ "$$(cat $(OUT)/synth.key 2>/dev/null)" = "$$key" ]; then \
-	  echo "synth: inputs unchanged"; \
-	else \
-	  rm -f $(OUT)/synth.key $(OUT)/synth.odb; \
-	  echo "synth: $(SYNTH_DB) stands in"; \
-	  $(ORFS) vars > $(OUT)/synth.log 2>&1 || { tail -n 30 $(OUT)/synth.log; exit 1; }; \
-	  cp $(SYNTH_DB) $(OUT)/synth.odb && cp $(basename $(SYNTH_DB)).v $(OUT)/synth.v && echo $$key > $(OUT)/synth.key; \
-	fi
-else
 	@mkdir -p $(OUT)
 	@key=$$( { cat build/platform/asap7.key $(SYNTH_SOURCES) flow/config.mk constraints/func.sdc; echo "$(SYNTH_SOURCES)"; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(OUT)/synth.odb ] && [ "$$(cat $(OUT)/synth.key 2>/dev/null)" = "$$key" ]; then \
@@ -93,7 +80,6 @@ else
 	  cp $(ORFS_WORK)/reports/asap7/aitne_xts/base/synth_stat.txt $(OUT)/synth_stat.txt; \
 	  echo $$key > $(OUT)/synth.key; \
 	fi
-endif
 
 # own stages
 floorplan: synth
@@ -121,25 +107,12 @@ clean-flow:
 # layout picture of a stage, the routed layout by default
 PICTURE_STAGE ?= final
 PICTURE ?= doc/images/layout.png
-ECO_PICTURE ?= doc/images/escape_eco.png
 .PHONY: picture
 picture: $(PICTURE_STAGE)
 	@mkdir -p $(dir $(PICTURE))
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(CURDIR)/$(OUT)/$(PICTURE_STAGE).odb PICTURE_PNG=$(CURDIR)/$(PICTURE) \
 	  openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(OUT)/picture.log 2>&1
 	@test -s $(PICTURE) || { cat $(OUT)/picture.log; exit 1; }
-
-# layout picture of release 1.1's final layout, and a window on the escape cells
-# and their nets (eco/picture.tcl)
-.PHONY: eco-picture
-eco-picture: escape
-	@mkdir -p $(dir $(PICTURE))
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(CURDIR)/$(ECO_DIR)/final.odb PICTURE_PNG=$(CURDIR)/$(PICTURE) \
-	  openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(ECO_DIR)/picture.log 2>&1
-	@test -s $(PICTURE) || { cat $(ECO_DIR)/picture.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(CURDIR)/$(ECO_DIR)/final.odb PICTURE_PNG=$(CURDIR)/$(ECO_PICTURE) \
-	  openroad -gui -no_init -no_splash -exit eco/picture.tcl > $(ECO_DIR)/picture_eco.log 2>&1
-	@test -s $(ECO_PICTURE) || { cat $(ECO_DIR)/picture_eco.log; exit 1; }
 
 # unit placement picture and table of a stage, the placement by default
 UNITS_STAGE ?= place
@@ -159,9 +132,9 @@ ir-map:
 	@mkdir -p $(dir $(IR_MAP))
 	python3 scripts/ir_map.py build/signoff/aitne_xts/ir 0.7 3 $(IR_MAP)
 
-# continuous integration: model tests, sign-off of the function on the 1.1
-# RTL and testbench, and the flow on the 1.1 RTL through placement with its
-# early sign-off and floorplan check
+# continuous integration: model tests, sign-off of the function on the RTL
+# and testbench, and the flow through placement with its early sign-off and
+# floorplan check
 CI_OUT = build/ci
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants,faults
 .PHONY: ci
@@ -171,12 +144,11 @@ ci:
 	@step() { name=$$1; shift; echo "ci: $$name"; if "$$@" > $(CI_OUT)/$$name.log 2>&1; then echo "pass $$name" >> $(CI_OUT)/steps; tail -n 3 $(CI_OUT)/$$name.log; \
 	  else echo "fail $$name" >> $(CI_OUT)/steps; tail -n 40 $(CI_OUT)/$$name.log; fi; }; \
 	step model python3 -m pytest -q model; \
-	step source $(MAKE) --no-print-directory eco-source; \
 	step function signoff run signoff/aitne_xts.toml --only $(SIGNOFF_FUNCTION) --out $(CI_OUT)/function -j 4 & \
-	step flow $(MAKE) --no-print-directory eco-flow NUM_CORES=8; \
+	step flow $(MAKE) --no-print-directory place NUM_CORES=8; \
 	wait; \
-	step early signoff run signoff/aitne_xts.toml --early $(ECO_DIR)/flow/place.odb --out $(CI_OUT)/early; \
-	step floorplan $(MAKE) --no-print-directory check-floorplan OUT=$(ECO_DIR)/flow SYNTH_DB=$(ECO_DIR)/synth_escape.odb; \
+	step early signoff run signoff/aitne_xts.toml --early $(OUT)/place.odb --out $(CI_OUT)/early; \
+	step floorplan $(MAKE) --no-print-directory check-floorplan; \
 	passed=$$(grep -c '^pass' $(CI_OUT)/steps); failed=$$(grep -c '^fail' $(CI_OUT)/steps); \
 	cat $(CI_OUT)/steps; echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
@@ -253,13 +225,9 @@ define views_recipe
 	@ls -l $(2)
 endef
 
-# release 1.1 views from the escape ECO's layout; release 1.0's from the base
-.PHONY: views views-1.0
-views: escape
-	$(call views_recipe,$(ECO_DIR),$(VIEWS))
-
-views-1.0: gds
-	$(call views_recipe,$(OUT),build/views_1.0)
+.PHONY: views
+views: gds
+	$(call views_recipe,$(OUT),$(VIEWS))
 
 # GDS by the flow's KLayout merge, with the platform's layer map; the cells
 # stay instances of the kit's cell GDS
@@ -275,111 +243,12 @@ gds: final
 	  cp $(ORFS_RESULTS)/6_final.gds $(OUT)/final.gds && echo $$key > $(OUT)/gds.key; \
 	fi
 
-# Release 1.1: the application-tag escape, an ECO on release 1.0's final
-# layout. rtl/, tb/ and the flow stay those of release 1.0, which the stages
-# above rebuild; the RTL and testbench change is eco/escape.patch, applied to
-# a copy in build/eco/src.
-ECO_DIR = build/eco
-ECO_SRC = $(ECO_DIR)/src
-ECO_RTL = $(addprefix $(CURDIR)/$(ECO_SRC)/,$(RTL))
-ECO_OPENROAD = $(subst STAGE_DIR=$(OUT),STAGE_DIR=$(ECO_DIR),$(OPENROAD))
-ECO_ORFS_RESULTS = $(ORFS_WORK)/results/asap7/aitne_xts/escape
-ECO_ORFS_LOGS = $(ORFS_WORK)/logs/asap7/aitne_xts/escape
-
-.PHONY: eco-source eco-synth eco-netlist eco-flow base-check escape-route escape
-# The copy is replaced only when its content changes, since a sign-off run
-# may be reading it.
-eco-source:
-	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new && cp -r rtl tb $(ECO_SRC).new/
-	@patch -s -p1 -d $(ECO_SRC).new < eco/escape.patch
-	@if diff -r -q $(ECO_SRC).new $(ECO_SRC) > /dev/null 2>&1; then \
-	  rm -rf $(ECO_SRC).new; echo "eco-source: unchanged"; \
-	else \
-	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); echo "eco-source: eco/escape.patch applied in $(ECO_SRC)"; \
-	fi
-
-# The 1.1 RTL synthesized on its own. ABC maps it differently from release
-# 1.0 away from the change too, and the flow on it stops at placement (one
-# media synchronizer flop 8 um outside the media area).
-ECO_RESYNTH_STAGE ?= synth
-eco-synth: eco-source
-	@$(MAKE) --no-print-directory $(ECO_RESYNTH_STAGE) OUT=$(ECO_DIR)/resynth VERILOG_FILES="$(ECO_RTL)"
-
-# Sign-off's files.synth: release 1.0's synthesized netlist with the escape
-# cells that the ECO stage adds to the layout, found there by the same
-# queries. Against the 1.1 RTL synthesized on its own, equiv leaves the CRC
-# registers undecided, because ABC maps their XOR trees differently.
-eco-netlist: synth
-	@mkdir -p $(ECO_DIR)
-	@key=$$(cat $(OUT)/synth.key eco/escape.tcl $(SHARED_TCL) | sha256sum | cut -d' ' -f1); \
-	if [ -f $(ECO_DIR)/synth_escape.v ] && [ "$$(cat $(ECO_DIR)/synth_escape.key 2>/dev/null)" = "$$key" ]; then \
-	  echo "eco-netlist: inputs unchanged"; \
-	else \
-	  rm -f $(ECO_DIR)/synth_escape.key $(ECO_DIR)/synth_escape.v; \
-	  echo "eco-netlist: running, log in $(ECO_DIR)/synth_escape.log"; \
-	  ECO_START=synth ECO_DIR=$(ECO_DIR) ECO_NETLIST=$(ECO_DIR)/synth_escape.v $(OPENROAD) eco/escape.tcl \
-	    > $(ECO_DIR)/synth_escape.log 2>&1 || { tail -n 30 $(ECO_DIR)/synth_escape.log; exit 1; }; \
-	  grep '^eco:' $(ECO_DIR)/synth_escape.log; \
-	  test -f $(ECO_DIR)/synth_escape.v && test -f $(ECO_DIR)/synth_escape.odb && echo $$key > $(ECO_DIR)/synth_escape.key; \
-	fi
-
-# the whole flow on the 1.1 netlist, to any stage (CI runs it to placement)
-ECO_FLOW_STAGE ?= place
-eco-flow: eco-netlist
-	@$(MAKE) --no-print-directory $(ECO_FLOW_STAGE) OUT=$(ECO_DIR)/flow SYNTH_DB=$(ECO_DIR)/synth_escape.odb
-
-# The rebuilt base must equal release 1.0 by content: netlist and SPEF by
-# checksum, the GDS with its time stamps cleared. The ECO stops otherwise.
-base-check: gds
-	@key=$$(cat $(OUT)/final.key | sha256sum | cut -d' ' -f1); \
-	if [ ! -f $(OUT)/final.spef ] || [ "$$(cat $(OUT)/final.spef.key 2>/dev/null)" != "$$key" ]; then \
-	  rm -f $(OUT)/final.spef.key; \
-	  RCX_STAGE=final $(OPENROAD) flow/rcx.tcl > $(OUT)/final.rcx.log 2>&1 || { tail -n 30 $(OUT)/final.rcx.log; exit 1; }; \
-	  echo $$key > $(OUT)/final.spef.key; \
-	fi
-	python3 scripts/compare_base eco/release_1.0.sums $(OUT)/final.v $(OUT)/final.spef $(OUT)/final.gds
-
-# The ECO stage, in two steps that each keep a key: the escape cells placed
-# and routed on the base's final database, then extraction, timing repair by
-# flavor swaps, the final database and its GDS. Base cells are never moved.
-escape-route: base-check
-	@mkdir -p $(ECO_DIR)
-	@key=$$(cat $(OUT)/final.key eco/escape.tcl eco/escape_reroute.txt eco/escape_blockages.txt eco/def_patches.py $(SHARED_TCL) | sha256sum | cut -d' ' -f1); \
-	if [ -f $(ECO_DIR)/escape_route.odb ] && [ "$$(cat $(ECO_DIR)/escape_route.key 2>/dev/null)" = "$$key" ]; then \
-	  echo "escape-route: inputs unchanged"; \
-	else \
-	  rm -f $(ECO_DIR)/escape_route.key $(ECO_DIR)/escape_route.odb; \
-	  echo "escape-route: running, log in $(ECO_DIR)/escape.log"; \
-	  ECO_START=final ECO_DIR=$(ECO_DIR) $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD)) \
-	    eco/escape.tcl > $(ECO_DIR)/escape.log 2>&1 || { tail -n 30 $(ECO_DIR)/escape.log; exit 1; }; \
-	  grep '^eco:' $(ECO_DIR)/escape.log; \
-	  test -f $(ECO_DIR)/escape_route.odb && echo $$key > $(ECO_DIR)/escape_route.key; \
-	fi
-
-escape: escape-route
-	@key=$$(cat $(ECO_DIR)/escape_route.key eco/escape_timing.tcl flow/rcx.tcl $(SHARED_TCL) | sha256sum | cut -d' ' -f1); \
-	if [ -f $(ECO_DIR)/final.gds ] && [ "$$(cat $(ECO_DIR)/escape.key 2>/dev/null)" = "$$key" ]; then \
-	  echo "escape: inputs unchanged"; \
-	else \
-	  rm -f $(ECO_DIR)/escape.key $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds; \
-	  echo "escape: running, logs in $(ECO_DIR)/escape_route.rcx.log, escape_timing.log and gds.log"; \
-	  RCX_STAGE=escape_route $(ECO_OPENROAD) flow/rcx.tcl > $(ECO_DIR)/escape_route.rcx.log 2>&1 || \
-	    { tail -n 30 $(ECO_DIR)/escape_route.rcx.log; exit 1; }; \
-	  ECO_DIR=$(ECO_DIR) $(ECO_OPENROAD) eco/escape_timing.tcl > $(ECO_DIR)/escape_timing.log 2>&1 || \
-	    { tail -n 30 $(ECO_DIR)/escape_timing.log; exit 1; }; \
-	  grep '^eco:\|^escape-' $(ECO_DIR)/escape_timing.log; \
-	  mkdir -p $(ECO_ORFS_RESULTS) $(ECO_ORFS_LOGS) && cp $(ECO_DIR)/final.def $(ECO_ORFS_RESULTS)/6_final.def; \
-	  $(ORFS) FLOW_VARIANT=escape do-gds > $(ECO_DIR)/gds.log 2>&1 || { tail -n 30 $(ECO_DIR)/gds.log; exit 1; }; \
-	  cp $(ECO_ORFS_RESULTS)/6_final.gds $(ECO_DIR)/final.gds && echo $$key > $(ECO_DIR)/escape.key; \
-	fi
-
-# own checks of the final layout (release 1.1's by default): floorplan and
+# own checks of the final layout: floorplan and
 # layers, scan shift through every chain, known control outputs after
 # reset, clock insertion and skew
-FINAL_DIR ?= $(ECO_DIR)
+FINAL_DIR ?= $(OUT)
 .PHONY: check-final check-clock-tree signoff
 check-final: views
-	@ln -sf $(abspath $(OUT))/floorplan.odb $(FINAL_DIR)/floorplan.odb 2>/dev/null || true
 	TMPDIR=/tmp ORFS_VARS=$(ORFS_VARS) openroad -no_init -no_splash -exit -python \
 	  scripts/check_floorplan.py $(FINAL_DIR) flow/config.mk final
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FINAL_DIR)/final.odb
@@ -400,13 +269,15 @@ check-clock-tree:
 	CHECK_STAGE=$(CLOCK_STAGE) CHECK_SPEF=$(CLOCK_SPEF) $(subst STAGE_DIR=$(OUT),STAGE_DIR=$(CLOCK_DIR),$(OPENROAD)) \
 	  scripts/check_clock_tree.tcl
 
-# every result from a clean checkout: release 1.0's flow to GDS, the escape
-# ECO on it, the hand-off views, the whole sign-off and the own checks
+# every result from a clean checkout: the flow from synthesis to GDS, the
+# hand-off views, the whole sign-off and the own checks of the final layout
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_CORES ?= 4
 SIGNOFF_ARGS ?=
-signoff: views eco-netlist eco-source
+signoff: views
 	signoff run signoff/aitne_xts.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	exit $$status
 
+# rebuilds of earlier releases from their release commits
+include flow/releases.mk

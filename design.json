@@ -1,27 +1,27 @@
 {
   "top": "aitne_xts",
   "files": [
-    "build/eco/src/rtl/aitne_xts.v",
-    "build/eco/src/rtl/xts_clock_gate.v",
-    "build/eco/src/rtl/xts_command_queue.v",
-    "build/eco/src/rtl/xts_context_store.v",
-    "build/eco/src/rtl/xts_egress_assembler.v",
-    "build/eco/src/rtl/xts_egress_fifo.v",
-    "build/eco/src/rtl/xts_guard_checker.v",
-    "build/eco/src/rtl/xts_ingress_parser.v",
-    "build/eco/src/rtl/xts_key_store.v",
-    "build/eco/src/rtl/xts_namespace_table.v",
-    "build/eco/src/rtl/xts_reset_sync.v",
-    "build/eco/src/rtl/xts_ring_injector.v",
-    "build/eco/src/rtl/xts_round_ring.v",
-    "build/eco/src/rtl/xts_round_stage.v",
-    "build/eco/src/rtl/xts_sbox.v",
-    "build/eco/src/rtl/xts_sram_256x64.v",
-    "build/eco/src/rtl/xts_sram_64x256.v",
-    "build/eco/src/rtl/xts_staging_buffer.v",
-    "build/eco/src/rtl/xts_status_unit.v",
-    "build/eco/src/rtl/xts_sync_cell.v",
-    "build/eco/src/rtl/xts_tweak_unit.v"
+    "rtl/aitne_xts.v",
+    "rtl/xts_clock_gate.v",
+    "rtl/xts_command_queue.v",
+    "rtl/xts_context_store.v",
+    "rtl/xts_egress_assembler.v",
+    "rtl/xts_egress_fifo.v",
+    "rtl/xts_guard_checker.v",
+    "rtl/xts_ingress_parser.v",
+    "rtl/xts_key_store.v",
+    "rtl/xts_namespace_table.v",
+    "rtl/xts_reset_sync.v",
+    "rtl/xts_ring_injector.v",
+    "rtl/xts_round_ring.v",
+    "rtl/xts_round_stage.v",
+    "rtl/xts_sbox.v",
+    "rtl/xts_sram_256x64.v",
+    "rtl/xts_sram_64x256.v",
+    "rtl/xts_staging_buffer.v",
+    "rtl/xts_status_unit.v",
+    "rtl/xts_sync_cell.v",
+    "rtl/xts_tweak_unit.v"
   ],
   "inc": [],
   "clocks": [
@@ -51,8 +51,8 @@
   "bench": {
     "top": "aitne_xts_tb",
     "files": [
-      "build/eco/src/tb/aitne_xts_ref_pkg.sv",
-      "build/eco/src/tb/aitne_xts_tb.sv"
+      "tb/aitne_xts_ref_pkg.sv",
+      "tb/aitne_xts_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -158,8 +158,11 @@ module xts_guard_checker (
   assign record_sector = s1_sector;
   assign record_command = s1_command;
   assign record_truncated = s1_truncated;
-  assign record_guard_ok = compare_base == s1_guard;
-  assign record_reftag_ok = s1_reftag_ok;
+  // application tag FFFFh escapes both checks
+  wire escape = s1_app_tag == 16'hffff;
+
+  assign record_guard_ok = escape | (compare_base == s1_guard);
+  assign record_reftag_ok = escape | s1_reftag_ok;
   assign record_app_tag = s1_app_tag;
   assign record_crc = s1_beat ? next_crc : crc;
   assign record_block_index = s1_block_index;

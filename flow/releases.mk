@@ -1,0 +1,3 @@
+.PHONY: releases
+releases:
+	@echo "releases: none defined"
