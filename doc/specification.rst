@@ -1040,6 +1040,20 @@ tree. The 52% utilization of the first synthesis set the die at 313.2 um x 156.6
 test.
 
 
+Logic power
+===========
+
+The power goal counts the logic alone, that is, the block's power less the SRAM macros' over the
+whole workload test. The macros' share is set by the reads that the reference model fixes. The goal
+is at most 47.0 mW at a sector period of at most 775 cycles and a power window of at least
+11,900 ns, so the mean can fall only by spending less energy on the same work. Release 1.1 draws
+52.57 mW of logic power (clock tree 7.92, flip-flops 17.40, combinational 27.25, of which leakage
+0.11) over 12,591.5 ns and 1,766.5 nJ in all. The tables below split it by kind, by register bank and
+by unit, and each power change of release 1.2 names the line that it acts on.
+
+.. include:: power_1.1.rst
+
+
 Verification
 ============
 

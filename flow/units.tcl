@@ -185,6 +185,20 @@ foreach id $left {
 puts [format "attributed %d cells, %d by connectivity, in %.1f s" [llength $cells] \
   [llength $open] [expr {([clock milliseconds] - $start) / 1000.0}]]
 
+# instance units, physical-only cells as 'physical'
+# The names drop the backslashes that odb keeps before the brackets of names
+# made in the flow, so that they read as in the netlist and power reports.
+if {[info exists ::env(UNITS_TSV)]} {
+  set out [open $::env(UNITS_TSV) w]
+  puts $out "instance\tunit"
+  foreach inst [$block getInsts] {
+    set id [$inst getId]
+    set label [expr {[info exists unit($id)] ? $unit($id) : "physical"}]
+    puts $out "[string map {\\ {}} [$inst getName]]\t$label"
+  }
+  close $out
+}
+
 # placement table
 foreach id $cells {
   set box [$handle($id) getBBox]

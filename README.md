@@ -157,6 +157,23 @@ Icarus Verilog, GNU make and Python 3 with pytest and cryptography (the model's 
 
 `build/` holds every generated file and is not committed. It can be a link to a cache folder.
 
+## Releases
+
+| release | commit | what changed | record |
+|---|---|---|---|
+| 1.0 | `0b557b5` | the first signed-off layout | `runs/release_1.0.rst` |
+| 1.1 | `e695c42` | the application-tag escape, made as an ECO on release 1.0's layout | `runs/release_1.1.rst` |
+
+`make release-1.0` and `make release-1.1` rebuild a release from its own commit. Each unpacks the
+commit with `git archive` into `build/releases/<release>/` and runs that commit's `make signoff`
+there, so each release is judged by the limits and sign-off configuration of its own commit.
+`RELEASE_TARGET=synth` runs synthesis only. A tree is unpacked again only when its files are not the
+commit's, and its `build/` is kept then, so a stopped rebuild resumes. `make release-synth-check`
+compares the two releases' synthesized netlists by SHA-256, and with `build/base_1.0/synth.v` when
+that earlier rebuild of release 1.0 is there. Yosys writes each source file's absolute path into the
+netlist, so the digests are taken with those paths made relative to the tree; the plain digests
+differ only there.
+
 ## Layout of the repository
 
 | folder | contents |
