@@ -212,6 +212,7 @@ module aitne_xts (
   xts_ingress_parser u_parser (
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .accept_enable        (media_ready),
     .ingress_valid        (ingress_valid),
     .ingress_ready        (ingress_ready),
@@ -287,6 +288,7 @@ module aitne_xts (
   xts_guard_checker u_guard (
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .beat_valid           (guard_beat_valid),
     .beat_data            (parsed_data),
     .beat_half            (guard_beat_half),
@@ -318,6 +320,7 @@ module aitne_xts (
   xts_namespace_table u_nstable (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .write          (ns_write),
     .write_index    (ns_write_index),
     .write_key_slot (ns_write_key_slot),
@@ -330,6 +333,7 @@ module aitne_xts (
   xts_command_queue u_cmdq (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .push0_valid (cmd_push0_valid),
     .push0_data  (cmd_push0_data),
     .push1_valid (cmd_push1_valid),
@@ -343,6 +347,7 @@ module aitne_xts (
   xts_staging_buffer u_staging (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (parsed_valid),
     .in_ready  (parsed_ready),
     .in_data   (parsed_data),
@@ -355,6 +360,7 @@ module aitne_xts (
   xts_context_store u_context (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .ctx_read         (ctx_read),
     .ctx_read_tag     (ctx_read_tag),
     .ctx_valid        (ctx_valid),
@@ -385,6 +391,7 @@ module aitne_xts (
   xts_tweak_unit u_tweak (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .restore       (tweak_restore),
     .restore_tweak (ctx_tweak),
     .step          (tweak_step),
@@ -401,6 +408,7 @@ module aitne_xts (
   xts_ring_injector u_injector (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .cmd_valid          (cmd_valid),
     .cmd_ready          (cmd_ready),
     .cmd_kind           (cmd_entry[1:0]),
@@ -482,6 +490,7 @@ module aitne_xts (
   xts_round_ring u_ring (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .slot_free         (slot_free),
     .pick              (pick),
     .pick_key_slot     (pick_key_slot),
@@ -568,6 +577,7 @@ module aitne_xts (
   xts_status_unit u_status (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .push          (status_push),
     .push_tag      (status_tag),
     .push_code     (status_code),

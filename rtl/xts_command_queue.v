@@ -3,6 +3,7 @@ module xts_command_queue #(
 ) (
   input  wire             clk,
   input  wire             rst_n,
+  input  wire             scan_en,
   input  wire             push0_valid,
   input  wire [WIDTH-1:0] push0_data,
   input  wire             push1_valid,
@@ -13,9 +14,9 @@ module xts_command_queue #(
   output reg  [3:0]       count
 );
 
-  reg [WIDTH-1:0] entry [0:7];
-  reg [2:0]       read_pointer;
-  reg [2:0]       write_pointer;
+  wire [WIDTH-1:0] entry [0:7];
+  reg  [2:0]       read_pointer;
+  reg  [2:0]       write_pointer;
 
   wire       pop = pop_valid & pop_ready;
   wire [2:0] second_pointer = push0_valid ? write_pointer + 3'd1 : write_pointer;
@@ -25,12 +26,27 @@ module xts_command_queue #(
   assign pop_data = entry[read_pointer];
 
   // storage
-  always @(posedge clk) begin
-    if (push0_valid)
-      entry[write_pointer] <= push0_data;
-    if (push1_valid)
-      entry[second_pointer] <= push1_data;
-  end
+  genvar e;
+  generate
+    for (e = 0; e < 8; e = e + 1) begin : gen_entry
+      wire             entry_clock;
+      wire             first_write = push0_valid & (write_pointer == e);
+      wire             second_write = push1_valid & (second_pointer == e);
+      reg  [WIDTH-1:0] storage;
+
+      xts_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (first_write | second_write),
+        .scan_en (scan_en),
+        .gclk    (entry_clock)
+      );
+
+      always @(posedge entry_clock)
+        storage <= second_write ? push1_data : push0_data;
+
+      assign entry[e] = storage;
+    end
+  endgenerate
 
   // pointers
   always @(posedge clk) begin

@@ -1,6 +1,7 @@
 module xts_context_store (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         ctx_read,
   input  wire [5:0]   ctx_read_tag,
   output reg          ctx_valid,
@@ -57,11 +58,18 @@ module xts_context_store (
       park_valid <= 1'b1;
   end
 
-  always @(posedge clk) begin
-    if (park_write) begin
-      park_last_tag <= park_tag;
-      park_last_word <= park_word;
-    end
+  wire park_clock;
+
+  xts_clock_gate u_park_gate (
+    .clk     (clk),
+    .enable  (park_write),
+    .scan_en (scan_en),
+    .gclk    (park_clock)
+  );
+
+  always @(posedge park_clock) begin
+    park_last_tag <= park_tag;
+    park_last_word <= park_word;
   end
 
   // read result
@@ -78,13 +86,22 @@ module xts_context_store (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk)
     if (ctx_read)
       read_forward <= (park_write && park_tag == ctx_read_tag) ||
                       (park_valid && park_last_tag == ctx_read_tag);
-    if (read_pending)
-      word <= read_forward ? park_last_word : read_data[232:0];
-  end
+
+  wire word_clock;
+
+  xts_clock_gate u_word_gate (
+    .clk     (clk),
+    .enable  (read_pending),
+    .scan_en (scan_en),
+    .gclk    (word_clock)
+  );
+
+  always @(posedge word_clock)
+    word <= read_forward ? park_last_word : read_data[232:0];
 
   assign ctx_tweak = word[127:0];
   assign ctx_block_index = word[135:128];
@@ -96,7 +113,16 @@ module xts_context_store (
   assign ctx_code = word[232:229];
 
   // parked flags
-  always @(posedge clk) begin
+  wire parked_clock;
+
+  xts_clock_gate u_parked_gate (
+    .clk     (clk),
+    .enable  (!rst_n || parked_set || parked_clear),
+    .scan_en (scan_en),
+    .gclk    (parked_clock)
+  );
+
+  always @(posedge parked_clock) begin
     if (!rst_n)
       parked <= 64'd0;
     else begin

@@ -72,7 +72,7 @@ module xts_egress_assembler (
 
   // record queue, two entries
   reg  [1:0]  queue_valid;
-  reg  [59:0] queue_entry [0:1];
+  wire [59:0] queue_entry [0:1];
   reg         queue_read;
   reg         queue_write;
 
@@ -152,10 +152,26 @@ module xts_egress_assembler (
     end
   end
 
-  always @(posedge clk)
-    if (record_push)
-      queue_entry[queue_write] <= {record_status_only, record_sector_end, record_tag, record_code,
-                                   record_app_tag, record_drive_lba};
+  genvar q;
+  generate
+    for (q = 0; q < 2; q = q + 1) begin : gen_queue
+      wire        entry_clock;
+      reg  [59:0] entry;
+
+      xts_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (record_push & (queue_write == q)),
+        .scan_en (scan_en),
+        .gclk    (entry_clock)
+      );
+
+      always @(posedge entry_clock)
+        entry <= {record_status_only, record_sector_end, record_tag, record_code,
+                  record_app_tag, record_drive_lba};
+
+      assign queue_entry[q] = entry;
+    end
+  endgenerate
 
   // exit capture
   // a part's last block is held here until its record arrives. the injector loads nothing later
@@ -169,15 +185,23 @@ module xts_egress_assembler (
       c_valid <= 1'b0;
   end
 
-  always @(posedge clk)
-    if (exit_data) begin
-      c_data <= exit_state ^ exit_tweak;
-      c_tag <= exit_tag;
-      c_part_first <= exit_part_first;
-      c_part_last <= exit_part_last;
-      c_sector_first <= exit_sector_first;
-      c_saved_crc <= saved_crc[exit_tag];
-    end
+  wire cipher_clock;
+
+  xts_clock_gate u_cipher_gate (
+    .clk     (clk),
+    .enable  (exit_data),
+    .scan_en (scan_en),
+    .gclk    (cipher_clock)
+  );
+
+  always @(posedge cipher_clock) begin
+    c_data <= exit_state ^ exit_tweak;
+    c_tag <= exit_tag;
+    c_part_first <= exit_part_first;
+    c_part_last <= exit_part_last;
+    c_sector_first <= exit_sector_first;
+    c_saved_crc <= saved_crc[exit_tag];
+  end
 
   // guard and part close
   // the crc is written as one xor tree a bit, because the serial form maps to a chain of 128 gates

@@ -147,8 +147,16 @@ module xts_egress_fifo (
     else if (load)
       {egress_sector_last, egress_sector_first, egress_last, egress_first} <= present_entry[137:134];
 
-  always @(posedge clk_media)
-    if (load)
-      {egress_tag, egress_data} <= present_entry[133:0];
+  wire port_clock;
+
+  xts_clock_gate u_port_gate (
+    .clk     (clk_media),
+    .enable  (load),
+    .scan_en (scan_en),
+    .gclk    (port_clock)
+  );
+
+  always @(posedge port_clock)
+    {egress_tag, egress_data} <= present_entry[133:0];
 
 endmodule

@@ -1,6 +1,7 @@
 module xts_guard_checker (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         beat_valid,
   input  wire [255:0] beat_data,
   input  wire         beat_half,
@@ -131,6 +132,20 @@ module xts_guard_checker (
     s1_start <= beat_start;
     s1_term <= term;
     s1_init <= beat_resume ? resume_start : 16'd0;
+  end
+
+  // the mark fields change only at a mark, so they are copied while mark_valid is high. reset opens
+  // the gate as well, because a mark loaded at the first reset edge leaves mark_valid low.
+  wire mark_clock;
+
+  xts_clock_gate u_mark_gate (
+    .clk     (clk),
+    .enable  (!rst_n || mark_valid),
+    .scan_en (scan_en),
+    .gclk    (mark_clock)
+  );
+
+  always @(posedge mark_clock) begin
     s1_guard <= mark_guard;
     s1_sector <= mark_sector;
     s1_command <= mark_command;

@@ -1,6 +1,7 @@
 module xts_ingress_parser (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         accept_enable,
 
   input  wire         ingress_valid,
@@ -109,7 +110,6 @@ module xts_ingress_parser (
   endfunction
 
   // two-entry port buffer
-  reg [255:0] slot_data [0:1];
   reg [1:0]   slot_first;
   reg [1:0]   slot_last;
   reg [1:0]   slot_special;
@@ -123,6 +123,7 @@ module xts_ingress_parser (
   reg         write_slot;
   reg         ready_q;
 
+  wire [255:0] slot_data [0:1];
   wire         pr_valid = held != 2'd0;
   wire [255:0] pr_data = slot_data[read_slot];
   wire         pr_first = slot_first[read_slot];
@@ -175,6 +176,7 @@ module xts_ingress_parser (
   wire [3:0] pending_pushes = {3'd0, cmd_push0_valid} + {3'd0, cmd_push1_valid};
   wire [4:0] command_level = {1'b0, cmd_count} + {1'b0, pending_pushes};
   wire go = out_free && command_room && end_room;
+  wire write_step = go && (pr_valid || fill || flush);
   wire config_wait = parked_set | parked_clear | ns_write;
   wire front_empty = inject_idle && staging_empty && cmd_count == 4'd0 && !cmd_push0_valid &&
                      !cmd_push1_valid && end_count == 4'd0 && !guard_busy && !mark_valid && !out_valid;
@@ -287,6 +289,8 @@ module xts_ingress_parser (
   reg         load_header;
   reg         load_resume;
   reg         load_key_header;
+  reg         load_command_blocks;
+  reg         load_reftag;
 
   always @(*) begin
     consume = 1'b0;
@@ -308,6 +312,7 @@ module xts_ingress_parser (
     part_resume_next = part_resume;
     // the first part of a new command is taken off the length one cycle after its header
     command_blocks_next = command_reduce ? command_rest : command_blocks;
+    load_command_blocks = command_reduce;
     command_reduce_next = 1'b0;
     end_index_next = end_index;
     expected_reftag_next = expected_reftag;
@@ -329,6 +334,7 @@ module xts_ingress_parser (
     load_header = 1'b0;
     load_resume = 1'b0;
     load_key_header = 1'b0;
+    load_reftag = 1'b0;
 
     case (mode)
       MODE_HEADER: begin
@@ -389,9 +395,11 @@ module xts_ingress_parser (
                 part_start_next = 1'b1;
                 part_resume_next = 1'b0;
                 command_blocks_next = header_blocks;
+                load_command_blocks = 1'b1;
                 command_reduce_next = 1'b1;
                 end_index_next = header_blocks[7:0];
                 expected_reftag_next = header_reftag;
+                load_reftag = 1'b1;
               end
             end
           end else if (header_key) begin
@@ -447,6 +455,7 @@ module xts_ingress_parser (
           part_start_next = 1'b1;
           part_resume_next = 1'b1;
           expected_reftag_next = ctx_reftag;
+          load_reftag = 1'b1;
           end_index_next = ctx_block_index + header_length[7:0];
           sector_qwords_next = {resume_left, 1'b0};
           if (header_last) begin
@@ -456,12 +465,14 @@ module xts_ingress_parser (
             part_small_next = resume_left <= 9'd2;
             part_pi_next = 1'b1;
             command_blocks_next = 24'd0;
+            load_command_blocks = 1'b1;
           end else begin
             fill_next = 1'b0;
             part_qwords_next = {resume_blocks, 1'b0};
             part_small_next = resume_blocks <= 9'd2;
             part_pi_next = !resume_fits;
             command_blocks_next = resume_fits ? 24'd0 : header_length - {15'd0, resume_left};
+            load_command_blocks = 1'b1;
           end
         end
       end
@@ -500,7 +511,7 @@ module xts_ingress_parser (
       end
 
       MODE_WRITE: begin
-        if (go && (pr_valid || fill || flush)) begin
+        if (write_step) begin
           // data of the current part, then its pi when it is in this beat
           emit = emit_full || emit_half;
           flush_next = flush_needed;
@@ -535,8 +546,10 @@ module xts_ingress_parser (
             sector_qwords_next = 10'd512;
             part_pi_next = command_blocks_big;
             command_blocks_next = command_rest;
+            load_command_blocks = 1'b1;
             end_index_next = command_blocks[7:0];
             expected_reftag_next = expected_reftag + 32'd1;
+            load_reftag = 1'b1;
             part_start_next = 1'b1;
             part_resume_next = 1'b0;
           end
@@ -564,6 +577,7 @@ module xts_ingress_parser (
                 // early end: zero fill up to the pi of the open sector
                 fill_next = 1'b1;
                 command_blocks_next = 24'd0;
+                load_command_blocks = 1'b1;
                 part_pi_next = 1'b1;
                 if (!data_done) begin
                   part_qwords_next = sector_after;
@@ -620,11 +634,30 @@ module xts_ingress_parser (
       slot_namespace[write_slot] <= ingress_data[7:0] == 8'h03;
       slot_empty_length[write_slot] <= ingress_data[87:64] == 24'd0;
       slot_big[write_slot] <= |ingress_data[87:72];
-      slot_data[write_slot] <= ingress_data;
       slot_first[write_slot] <= ingress_first;
       slot_last[write_slot] <= ingress_last;
     end
   end
+
+  genvar s;
+  generate
+    for (s = 0; s < 2; s = s + 1) begin : gen_slot
+      wire        slot_clock;
+      reg [255:0] slot_beat;
+
+      xts_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (take_beat & (write_slot == s)),
+        .scan_en (scan_en),
+        .gclk    (slot_clock)
+      );
+
+      always @(posedge slot_clock)
+        slot_beat <= ingress_data;
+
+      assign slot_data[s] = slot_beat;
+    end
+  endgenerate
 
   // framing state
   always @(posedge clk) begin
@@ -646,24 +679,17 @@ module xts_ingress_parser (
   end
 
   always @(posedge clk) begin
-    left_data <= left_data_next;
     part_qwords <= part_qwords_next;
     part_small <= part_small_next;
     sector_qwords <= sector_qwords_next;
     part_pi <= part_pi_next;
     part_start <= part_start_next;
     part_resume <= part_resume_next;
-    command_blocks <= command_blocks_next;
     command_reduce <= command_reduce_next;
     end_index <= end_index_next;
-    expected_reftag <= expected_reftag_next;
     tag <= tag_next;
     key_count <= key_count_next;
     discard_report <= discard_report_next;
-    if (load_header) begin
-      header_length <= header_blocks;
-      header_last <= pr_last;
-    end
     if (load_key_header) begin
       key_slot <= pr_data[12:8];
       key_schedule <= pr_data[16];
@@ -675,6 +701,54 @@ module xts_ingress_parser (
     end
     if (load_resume)
       guard_start_crc <= ctx_crc;
+  end
+
+  // realignment words, lengths and reference tag
+  wire left_clock;
+  wire blocks_clock;
+  wire reftag_clock;
+  wire header_clock;
+
+  xts_clock_gate u_left_gate (
+    .clk     (clk),
+    .enable  (mode == MODE_WRITE && write_step),
+    .scan_en (scan_en),
+    .gclk    (left_clock)
+  );
+
+  always @(posedge left_clock)
+    left_data <= left_data_next;
+
+  xts_clock_gate u_blocks_gate (
+    .clk     (clk),
+    .enable  (load_command_blocks),
+    .scan_en (scan_en),
+    .gclk    (blocks_clock)
+  );
+
+  always @(posedge blocks_clock)
+    command_blocks <= command_blocks_next;
+
+  xts_clock_gate u_reftag_gate (
+    .clk     (clk),
+    .enable  (load_reftag),
+    .scan_en (scan_en),
+    .gclk    (reftag_clock)
+  );
+
+  always @(posedge reftag_clock)
+    expected_reftag <= expected_reftag_next;
+
+  xts_clock_gate u_header_gate (
+    .clk     (clk),
+    .enable  (load_header),
+    .scan_en (scan_en),
+    .gclk    (header_clock)
+  );
+
+  always @(posedge header_clock) begin
+    header_length <= header_blocks;
+    header_last <= pr_last;
   end
 
   always @(posedge clk) begin
@@ -718,17 +792,24 @@ module xts_ingress_parser (
       mark_valid <= mark_next;
   end
 
-  always @(posedge clk) begin
-    if (mark_next) begin
-      mark_sector <= mark_sector_next;
-      mark_command <= mark_command_next;
-      mark_truncated <= fill;
-      mark_guard <= {pi_word[7:0], pi_word[15:8]};
-      mark_app_tag <= {pi_word[23:16], pi_word[31:24]};
-      mark_pi_reftag <= {pi_word[39:32], pi_word[47:40], pi_word[55:48], pi_word[63:56]};
-      mark_expected_reftag <= expected_reftag;
-      mark_block_index <= end_index;
-    end
+  wire mark_clock;
+
+  xts_clock_gate u_mark_gate (
+    .clk     (clk),
+    .enable  (mark_next),
+    .scan_en (scan_en),
+    .gclk    (mark_clock)
+  );
+
+  always @(posedge mark_clock) begin
+    mark_sector <= mark_sector_next;
+    mark_command <= mark_command_next;
+    mark_truncated <= fill;
+    mark_guard <= {pi_word[7:0], pi_word[15:8]};
+    mark_app_tag <= {pi_word[23:16], pi_word[31:24]};
+    mark_pi_reftag <= {pi_word[39:32], pi_word[47:40], pi_word[55:48], pi_word[63:56]};
+    mark_expected_reftag <= expected_reftag;
+    mark_block_index <= end_index;
   end
 
   // command queue pushes, drive lba added one cycle after the header
@@ -777,11 +858,21 @@ module xts_ingress_parser (
       parked_tag <= tag;
     else if (parked_clear_next)
       parked_tag <= header_tag;
-    if (ns_write_next) begin
-      ns_write_index <= pr_data[11:8];
-      ns_write_key_slot <= pr_data[20:16];
-      ns_write_offset <= pr_data[63:32];
-    end
+  end
+
+  wire namespace_clock;
+
+  xts_clock_gate u_namespace_gate (
+    .clk     (clk),
+    .enable  (ns_write_next),
+    .scan_en (scan_en),
+    .gclk    (namespace_clock)
+  );
+
+  always @(posedge namespace_clock) begin
+    ns_write_index <= pr_data[11:8];
+    ns_write_key_slot <= pr_data[20:16];
+    ns_write_offset <= pr_data[63:32];
   end
 
   // end records
@@ -794,6 +885,7 @@ module xts_ingress_parser (
   ) u_end_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .push0_valid (record_valid),
     .push0_data  (record),
     .push1_valid (1'b0),

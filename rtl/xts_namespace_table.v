@@ -1,6 +1,7 @@
 module xts_namespace_table (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        write,
   input  wire [3:0]  write_index,
   input  wire [4:0]  write_key_slot,
@@ -16,14 +17,22 @@ module xts_namespace_table (
   genvar n;
   generate
     for (n = 0; n < 16; n = n + 1) begin : gen_entry
+      wire       entry_clock;
       reg [4:0]  entry_key_slot;
       reg [31:0] entry_offset;
 
-      always @(posedge clk) begin
+      xts_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (!rst_n || (write && write_index == n)),
+        .scan_en (scan_en),
+        .gclk    (entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
         if (!rst_n) begin
           entry_key_slot <= 5'd0;
           entry_offset <= 32'd0;
-        end else if (write && write_index == n) begin
+        end else begin
           entry_key_slot <= write_key_slot;
           entry_offset <= write_offset;
         end

@@ -1,6 +1,7 @@
 module xts_ring_injector (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   input  wire         cmd_valid,
   output wire         cmd_ready,
@@ -148,11 +149,9 @@ module xts_ring_injector (
   reg  [2:0]   key_pair;
   reg          key_half;
   reg  [1:0]   key_lap;
-  reg  [31:0]  loaded_k1;
+  wire [31:0]  loaded_k1;
   reg  [31:0]  loaded_k2;
-  reg  [7:0]   generation [0:31];
-
-  integer i;
+  wire [7:0]   generation [0:31];
 
   // command pop
   wire head_write = cmd_valid & (cmd_kind == KIND_WRITE);
@@ -213,6 +212,9 @@ module xts_ring_injector (
   // end records
   wire end_part = wait_end & ~st1_valid & end_valid & record_room;
   wire command_done = end_part & (~end_sector | end_command | ~same_next);
+  // pops, picks and part extensions need wait_end low and never meet an end record, so only
+  // after_pending goes ahead of a sector advance in the command block
+  wire sector_advance = end_part & end_sector & ~command_done & ~after_pending;
 
   assign end_ready = end_part;
 
@@ -312,16 +314,12 @@ module xts_ring_injector (
     if (pop_write) begin
       cur_tag <= cmd_tag;
       cur_key_slot <= first_slot;
-      cur_lba <= cmd_continuation ? ctx_drive_lba : cmd_drive_lba;
       cur_index <= cmd_continuation ? ctx_block_index : 8'd0;
       part_left <= first_part;
       after <= cmd_length;
       cur_started <= cmd_continuation;
       cur_part_first <= 1'b1;
       keys_loaded <= loaded_k1[first_slot] & loaded_k2[first_slot];
-      cur_generation <= cmd_continuation ? ctx_generation : generation[first_slot];
-      key_changed <= cmd_continuation & (generation[ctx_key_slot] != ctx_generation);
-      resumed_sector <= cmd_continuation;
       carried_code <= ctx_code;
     end else if (pick_data) begin
       cur_index <= cur_index + 8'd1;
@@ -335,12 +333,32 @@ module xts_ring_injector (
     end else if (extend_part) begin
       part_left <= 9'd256 - {1'b0, cur_index};
       after <= 24'd0;
-    end else if (end_part & end_sector & ~command_done) begin
-      cur_lba <= cur_lba + 32'd1;
+    end else if (sector_advance) begin
       part_left <= next_part;
       after <= after - {15'd0, next_part};
       cur_started <= 1'b0;
       cur_part_first <= 1'b1;
+    end
+  end
+
+  // sector of the current command
+  wire sector_clock;
+
+  xts_clock_gate u_sector_gate (
+    .clk     (clk),
+    .enable  (pop_write | sector_advance),
+    .scan_en (scan_en),
+    .gclk    (sector_clock)
+  );
+
+  always @(posedge sector_clock) begin
+    if (pop_write) begin
+      cur_lba <= cmd_continuation ? ctx_drive_lba : cmd_drive_lba;
+      cur_generation <= cmd_continuation ? ctx_generation : generation[first_slot];
+      key_changed <= cmd_continuation & (generation[ctx_key_slot] != ctx_generation);
+      resumed_sector <= cmd_continuation;
+    end else begin
+      cur_lba <= cur_lba + 32'd1;
       cur_generation <= generation[cur_key_slot];
       key_changed <= 1'b0;
       resumed_sector <= 1'b0;
@@ -370,9 +388,17 @@ module xts_ring_injector (
     end
   end
 
-  always @(posedge clk)
-    if (blk_valid & blk_ready)
-      in_data <= blk_data;
+  wire in_clock;
+
+  xts_clock_gate u_in_gate (
+    .clk     (clk),
+    .enable  (blk_valid & blk_ready),
+    .scan_en (scan_en),
+    .gclk    (in_clock)
+  );
+
+  always @(posedge in_clock)
+    in_data <= blk_data;
 
   // tweak blocks
   always @(posedge clk) begin
@@ -409,27 +435,42 @@ module xts_ring_injector (
     end
   end
 
-  always @(posedge clk)
-    if (pick) begin
-      st1_tweak_block <= pick_tweak;
-      st1_upper <= (in_count != 2'd0) & in_upper;
-      st1_use_next <= pick_data & ~cur_started;
-      st1_lba <= tweak_lba;
-      st1_tag <= cur_tag;
-      st1_part_first <= pick_data & cur_part_first;
-      st1_part_last <= pick_data & part_last;
-      st1_sector_first <= pick_data & (cur_index == 8'd0);
-    end
+  wire st1_clock;
+  wire load_clock;
 
-  always @(posedge clk)
-    if (st1_valid) begin
-      load_block <= st1_tweak_block ? {96'd0, st1_lba} : ((st1_upper ? in_data[255:128] : in_data[127:0]) ^ tweak);
-      load_tweak <= st1_tweak_block ? 128'd0 : tweak;
-      load_tag <= st1_tag;
-      load_part_first <= st1_part_first;
-      load_part_last <= st1_part_last;
-      load_sector_first <= st1_sector_first;
-    end
+  xts_clock_gate u_st1_gate (
+    .clk     (clk),
+    .enable  (pick),
+    .scan_en (scan_en),
+    .gclk    (st1_clock)
+  );
+
+  always @(posedge st1_clock) begin
+    st1_tweak_block <= pick_tweak;
+    st1_upper <= (in_count != 2'd0) & in_upper;
+    st1_use_next <= pick_data & ~cur_started;
+    st1_lba <= tweak_lba;
+    st1_tag <= cur_tag;
+    st1_part_first <= pick_data & cur_part_first;
+    st1_part_last <= pick_data & part_last;
+    st1_sector_first <= pick_data & (cur_index == 8'd0);
+  end
+
+  xts_clock_gate u_load_gate (
+    .clk     (clk),
+    .enable  (st1_valid),
+    .scan_en (scan_en),
+    .gclk    (load_clock)
+  );
+
+  always @(posedge load_clock) begin
+    load_block <= st1_tweak_block ? {96'd0, st1_lba} : ((st1_upper ? in_data[255:128] : in_data[127:0]) ^ tweak);
+    load_tweak <= st1_tweak_block ? 128'd0 : tweak;
+    load_tag <= st1_tag;
+    load_part_first <= st1_part_first;
+    load_part_last <= st1_part_last;
+    load_sector_first <= st1_sector_first;
+  end
 
   // egress and status credits
   always @(posedge clk) begin
@@ -481,20 +522,49 @@ module xts_ring_injector (
   end
 
   // loaded flags and k1 generations
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      loaded_k1 <= 32'd0;
+  wire k1_done = key_done & key_ok & ~key_schedule;
+  wire k2_done = key_done & key_ok & key_schedule;
+  wire k2_clock;
+
+  xts_clock_gate u_k2_gate (
+    .clk     (clk),
+    .enable  (!rst_n || k2_done),
+    .scan_en (scan_en),
+    .gclk    (k2_clock)
+  );
+
+  always @(posedge k2_clock)
+    if (!rst_n)
       loaded_k2 <= 32'd0;
-      for (i = 0; i < 32; i = i + 1)
-        generation[i] <= 8'd0;
-    end else if (key_done & key_ok) begin
-      if (key_schedule) begin
-        loaded_k2[key_slot] <= 1'b1;
-      end else begin
-        loaded_k1[key_slot] <= 1'b1;
-        generation[key_slot] <= generation[key_slot] + 8'd1;
-      end
+    else
+      loaded_k2[key_slot] <= 1'b1;
+
+  genvar k;
+  generate
+    for (k = 0; k < 32; k = k + 1) begin : gen_slot
+      wire      slot_clock;
+      reg       slot_loaded;
+      reg [7:0] slot_generation;
+
+      xts_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (!rst_n || (k1_done && key_slot == k)),
+        .scan_en (scan_en),
+        .gclk    (slot_clock)
+      );
+
+      always @(posedge slot_clock)
+        if (!rst_n) begin
+          slot_loaded <= 1'b0;
+          slot_generation <= 8'd0;
+        end else begin
+          slot_loaded <= 1'b1;
+          slot_generation <= slot_generation + 8'd1;
+        end
+
+      assign loaded_k1[k] = slot_loaded;
+      assign generation[k] = slot_generation;
     end
-  end
+  endgenerate
 
 endmodule

@@ -1,6 +1,7 @@
 module xts_round_ring (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   output wire         slot_free,
   input  wire         pick,
@@ -130,16 +131,23 @@ module xts_round_ring (
       exit_valid <= last_visit_done;
   end
 
-  always @(posedge clk) begin
-    if (last_visit_done) begin
-      exit_schedule <= round_schedule[3];
-      exit_state <= round_state[511:384];
-      exit_tweak <= round_tweak[511:384];
-      exit_tag <= round_tag[23:18];
-      exit_part_first <= round_part_first[3];
-      exit_part_last <= round_part_last[3];
-      exit_sector_first <= round_sector_first[3];
-    end
+  wire exit_clock;
+
+  xts_clock_gate u_exit_gate (
+    .clk     (clk),
+    .enable  (last_visit_done),
+    .scan_en (scan_en),
+    .gclk    (exit_clock)
+  );
+
+  always @(posedge exit_clock) begin
+    exit_schedule <= round_schedule[3];
+    exit_state <= round_state[511:384];
+    exit_tweak <= round_tweak[511:384];
+    exit_tag <= round_tag[23:18];
+    exit_part_first <= round_part_first[3];
+    exit_part_last <= round_part_last[3];
+    exit_sector_first <= round_sector_first[3];
   end
 
   // key reads, each for the slot entering the previous round register

@@ -1,6 +1,7 @@
 module xts_staging_buffer (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         in_valid,
   output wire         in_ready,
   input  wire [255:0] in_data,
@@ -106,13 +107,29 @@ module xts_staging_buffer (
   end
 
   // output queue
-  always @(posedge clk) begin
-    if (pop)
-      queue0 <= queue1;
-    if (append && kept == 2'd0)
-      queue0 <= append_data;
-    if (append && kept == 2'd1)
-      queue1 <= append_data;
-  end
+  wire append0 = append && kept == 2'd0;
+  wire append1 = append && kept == 2'd1;
+  wire queue0_clock;
+  wire queue1_clock;
+
+  xts_clock_gate u_queue0_gate (
+    .clk     (clk),
+    .enable  (pop | append0),
+    .scan_en (scan_en),
+    .gclk    (queue0_clock)
+  );
+
+  xts_clock_gate u_queue1_gate (
+    .clk     (clk),
+    .enable  (append1),
+    .scan_en (scan_en),
+    .gclk    (queue1_clock)
+  );
+
+  always @(posedge queue0_clock)
+    queue0 <= append0 ? append_data : queue1;
+
+  always @(posedge queue1_clock)
+    queue1 <= append_data;
 
 endmodule

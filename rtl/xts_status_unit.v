@@ -1,6 +1,7 @@
 module xts_status_unit (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   input  wire        push,
   input  wire [5:0]  push_tag,
@@ -15,8 +16,8 @@ module xts_status_unit (
   output wire        pop
 );
 
-  reg  [41:0] word [0:7];
-  reg  [11:0] position [0:7];
+  wire [41:0] word [0:7];
+  wire [11:0] position [0:7];
   reg  [2:0]  read_pointer;
   reg  [2:0]  write_pointer;
   reg  [3:0]  count;
@@ -31,11 +32,29 @@ module xts_status_unit (
   assign pop = status_valid & status_ready;
 
   // queue
-  always @(posedge clk)
-    if (push) begin
-      word[write_pointer] <= {push_lba, push_code, push_tag};
-      position[write_pointer] <= push_position;
+  genvar e;
+  generate
+    for (e = 0; e < 8; e = e + 1) begin : gen_entry
+      wire        entry_clock;
+      reg  [41:0] entry_word;
+      reg  [11:0] entry_position;
+
+      xts_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (push & (write_pointer == e)),
+        .scan_en (scan_en),
+        .gclk    (entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        entry_word <= {push_lba, push_code, push_tag};
+        entry_position <= push_position;
+      end
+
+      assign word[e] = entry_word;
+      assign position[e] = entry_position;
     end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin
