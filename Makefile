@@ -46,7 +46,7 @@ define stage_recipe
 	fi
 endef
 
-.PHONY: platform check-macros synth floorplan macros pdn scan place check-floorplan clean-flow
+.PHONY: platform check-macros synth floorplan macros pdn spares scan place check-floorplan clean-flow
 
 # memory release
 platform:
@@ -91,11 +91,14 @@ macros: floorplan
 pdn: macros
 	$(call stage_recipe,pdn,macros,flow/pdn.tcl flow/grid.tcl $(SHARED_TCL))
 
-scan: pdn
-	$(call stage_recipe,scan,pdn,flow/scan.tcl $(SHARED_TCL))
+spares: pdn
+	$(call stage_recipe,spares,pdn,flow/spares.tcl $(SHARED_TCL))
+
+scan: spares
+	$(call stage_recipe,scan,spares,flow/scan.tcl flow/regions.tcl $(SHARED_TCL))
 
 place: scan
-	$(call stage_recipe,place,scan,flow/place.tcl flow/media_area.tcl $(SHARED_TCL))
+	$(call stage_recipe,place,scan,flow/place.tcl flow/regions.tcl $(SHARED_TCL))
 
 check-floorplan: place
 	TMPDIR=/tmp ORFS_VARS=$(ORFS_VARS) openroad -no_init -no_splash -exit -python \

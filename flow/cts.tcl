@@ -4,8 +4,48 @@ source flow/timing.tcl
 
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
 
+# Root buffer at the pin. The SDC drives clk_core from a BUFx4, which took
+# 85 ps to reach the tree's root buffers at the core's centre over 140 um of
+# wire; a BUFx24 beside the pin drives that wire instead.
+set port_net [[$block findBTerm [get_full_name [get_property [get_clocks clk_core] sources]]] getNet]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] clkroot_core]
+set core_net [odb::dbNet_create $block clk_core_root]
+$core_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $core_net
+}
+[$root findITerm A] connect $port_net
+[$root findITerm Y] connect $core_net
+
+# The pin lies under a key macro, so the buffer stands in the nearest macro
+# pair's channel, on the site grid of its bottom row, and is fixed there.
+set pin_x [[[$block findBTerm clk_core] getBBox] xMin]
+set channel_x ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *u_ram_lo* [$inst getName]]} {
+    set edge [[$inst getBBox] xMax]
+    if {$channel_x eq "" || abs($edge - $pin_x) < abs($channel_x - $pin_x)} {
+      set channel_x $edge
+    }
+  }
+}
+set channel_row ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $channel_x && [$box xMin] < $channel_x + 8000 &&
+      ($channel_row eq "" || [$box yMin] < [[$channel_row getBBox] yMin])} {
+    set channel_row $row
+  }
+}
+if {$channel_row eq ""} {
+  error "cts: no row in the key-store channel beside the clk_core pin"
+}
+$root setOrient [$channel_row getOrient]
+$root setLocation {*}[$channel_row getOrigin]
+$root setPlacementStatus FIRM
+
 # clock sinks
-set core_net [[$block findBTerm [get_full_name [get_property [get_clocks clk_core] sources]]] getNet]
 
 set register_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -31,29 +71,119 @@ foreach iterm $sram_pins {
   $iterm disconnect
 }
 
+# Clock gates at the leaves. A gate of a large bank drove a subtree of two or
+# three buffer levels, and the tree builder then delayed the whole free
+# register tree by five buffers to match it. Each gate is cloned once for
+# every cluster of at most gate_cluster_size of its registers, and each clone
+# drives its cluster from the cluster's centre, in place of a leaf buffer.
+set gate_cluster_size 20
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+
+proc split_by_location {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+  }
+  lassign [lindex $points 0] xmin ymin
+  set xmax $xmin
+  set ymax $ymin
+  foreach point $points {
+    lassign $point x y
+    set xmin [expr {min($xmin, $x)}]
+    set xmax [expr {max($xmax, $x)}]
+    set ymin [expr {min($ymin, $y)}]
+    set ymax [expr {max($ymax, $y)}]
+  }
+  set axis [expr {$xmax - $xmin >= $ymax - $ymin ? 0 : 1}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+  set groups [expr {int(ceil([llength $iterms] / double($size)))}]
+  set half [expr {($groups / 2) * $size}]
+  if {$half == 0} {
+    set half [expr {[llength $sorted] / 2}]
+  }
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_location [lrange $sorted $half end] $size]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  $gate swapMaster $gate_master
+  set index 0
+  foreach group [split_by_location $sinks $gate_cluster_size] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set driver $gate
+    if {$index > 0} {
+      set driver [odb::dbInst_create $block $gate_master "[$gate getName]_leaf$index"]
+      foreach pin {CLK ENA SE} {
+        [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_leaf$index"]
+      $net setSigType CLOCK
+      [$driver findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    $driver setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $driver setPlacementStatus PLACED
+    incr index
+  }
+}
+puts [format "cts: %d clock gates, %d clones at the leaves" [llength $gates] $clones]
+
 # Clock wires are estimated on M5 (19 ohm/um) instead of the platform's 51 ohm/um average.
 set_wire_rc -clock -layer M5
 
 # One call builds both trees, because a second call in the same session stops
-# with CTS-0065 and gated nets named in -clk_nets are left unbalanced.
-# BUFx12 root and tree buffers drive the long M5 trunk from the south-edge
-# source across the core. BUFx8 leaves of 20 flops keep the clock pin slew low
-# and can also take an SRAM clock pin (25 fF).
+# with CTS-0065. Only the two root nets are named, so the gates' leaf nets get
+# no tree of their own and each gate drives its cluster directly. SLVT
+# buffers, BUFx24 at the root and BUFx16f in the trunk, took clk_core's
+# latest arrival from 468 to 413 ps in the placement estimate (LVT BUFx12
+# before), and the gates at the leaves with tight clusters of gates to 337
+# ps. BUFx8 leaves of 20 flops keep the clock-pin slew low.
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -tree_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_SL \
+  -tree_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_enable \
-  -sink_clustering_buffer BUFx8_ASAP7_75t_L \
+  -sink_clustering_buffer BUFx8_ASAP7_75t_SL \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 40 \
+  -clk_nets {clk_core_root clk_media} \
+  -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 30 \
   -repair_clock_nets
 
 # The tree builder can leave a cluster of sinks far from its leaf driver: in
 # the first routed run one clk_media leaf at x = 227 um drove the FIFO's read
 # pointer flops at x = 87 um, and their clock pins saw 179 ps of slew at TT.
 # Sinks over 60 um from their driver get a BUFx8 of their own at their centre.
-set far_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set far_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set far_limit [expr {60 * [$block getDbUnitsPerMicron]}]
 set far_count 0
 foreach net [$block getNets] {
@@ -120,7 +250,7 @@ puts [format "cts: %d leaf nets on the free-running clk_core tree" [dict size $l
 # leaf itself, whose driver was sized up to BUFx12 for the extra load: those
 # leaves, at stage 4's key store, were the latest of the tree (about 100 ps
 # after the mean in the placement estimate) and set clk_core's skew of 90 ps.
-set sram_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set dbu [$block getDbUnitsPerMicron]
 set used {}
 set sram_count 0
@@ -153,7 +283,7 @@ foreach iterm $sram_pins {
   [$buffer findITerm Y] connect $sram_net
   $iterm connect $sram_net
   lassign [$leaf_driver getLocation] x y
-  $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+  $buffer setLocation [expr {round($x + 0.8 * ($pin_x - $x))}] [expr {round($y + 0.8 * ($pin_y - $y))}]
   $buffer setPlacementStatus PLACED
   puts [format "cts: %-40s on %s beside %-28s %6.1f um from its driver" \
     [[$iterm getInst] getName] $name $best [expr {$best_distance / double($dbu)}]]

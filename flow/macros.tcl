@@ -14,7 +14,7 @@ set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double(
 # A pin channel of 8 um holds the routes and the hold buffers of both macros' inputs.
 set channel [expr {floor(8.0 / $site_width) * $site_width}]
 set halo 2.0
-set parser_band [expr {floor(20.0 / $site_width) * $site_width}]
+set parser_band [expr {floor(30.0 / $site_width) * $site_width}]
 
 # widths are rounded up to whole sites
 proc macro_size {inst} {
@@ -64,40 +64,52 @@ if {[dict size $key_macros] != 5 || [dict size $staging_macros] != 4 || $context
   error "macros: expected 10 key-store, 4 staging and 1 context macro"
 }
 
-# key stores: one row along the south edge, stage 0 to 4 from west to east,
-# each pair facing its own channel, flush with the east core edge
+# Key stores: one row along the south edge, ending at the media area below
+# the keep-out. The pairs stand in the order K0 K4 K1 K3 K2 from west to east
+# so that the ring closes as a loop: each stage sits above its own pair, and
+# every link between stages spans at most two pairs.
+set keepout_left ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {$keepout_left eq "" || [$box xMin] / double($dbu) > $keepout_left} {
+    set keepout_left [expr {[$box xMin] / double($dbu)}]
+  }
+}
+if {$keepout_left eq ""} {
+  error "macros: no keep-out blockage"
+}
 lassign [macro_size [dict get $key_macros 0 lo]] key_width key_height
 set row_length [expr {10 * $key_width + 5 * $channel}]
-set x [expr {$core_left + floor(($core_right - $row_length - $core_left) / $site_width) * $site_width}]
-if {$x < $core_left + $parser_band} {
-  error "macros: the key-store row ($row_length um) does not fit the core"
+set key_row_left [expr {$core_left + floor(($keepout_left - $row_length - $halo - $core_left) / $site_width) * $site_width}]
+if {$key_row_left < $core_left + $parser_band} {
+  error "macros: the key-store row ($row_length um) does not fit west of the media area"
 }
-foreach stage {0 1 2 3 4} {
+set x $key_row_left
+foreach stage {0 4 1 3 2} {
   place [dict get $key_macros $stage lo] $x $core_bottom MY
   place [dict get $key_macros $stage hi] [expr {$x + $key_width + $channel}] $core_bottom R0
   set x [expr {$x + 2 * $key_width + $channel}]
 }
-set key_row_left [expr {$core_right - $row_length - $site_width}]
 set key_row_top [expr {$core_bottom + $key_height}]
 
-# staging buffer: 2 x 2 beside the parser, flush with the north core edge,
-# bits 63:0 and 127:64 in the upper pair
+# Staging buffer: one row of two pairs along the north edge from the west
+# core edge, so the parser keeps the west edge below it and the ring band
+# stays clear.
 lassign [macro_size [dict get $staging_macros 0]] staging_width staging_height
-set left [expr {$core_left + $parser_band}]
 set upper [expr {$core_top - $staging_height}]
-set lower [expr {$upper - 2 * $halo - $staging_height}]
-if {$lower < $key_row_top + 2 * $halo && $left + 2 * $staging_width + $channel > $key_row_left} {
-  error "macros: the staging macros overlap the key-store row"
+set x $core_left
+foreach index {0 1 2 3} orient {MY R0 MY R0} {
+  place [dict get $staging_macros $index] $x $upper $orient
+  set x [expr {$x + $staging_width + ($orient eq "MY" ? $channel : 0)}]
 }
-place [dict get $staging_macros 0] $left $upper MY
-place [dict get $staging_macros 1] [expr {$left + $staging_width + $channel}] $upper R0
-place [dict get $staging_macros 2] $left $lower MY
-place [dict get $staging_macros 3] [expr {$left + $staging_width + $channel}] $lower R0
+set staging_right $x
 
 # context store east of the staging buffer, pins towards the injector
 lassign [macro_size $context_macro] context_width context_height
-set context_left [expr {$left + 2 * $staging_width + $channel + 2 * $halo}]
-place $context_macro $context_left [expr {$core_top - $context_height}] MY
+place $context_macro [expr {$staging_right + 2 * $halo}] [expr {$core_top - $context_height}] MY
+if {$staging_right + 2 * $halo + $context_width > $keepout_left} {
+  error "macros: the north row reaches the keep-out"
+}
 
 # taps and end caps, rows cut at each macro's halo
 tapcell -distance 25 \

@@ -17,11 +17,13 @@ buffer_ports -inputs -outputs
 # routability-driven because the 256-bit ingress and the key-store channels
 # crowd M2 to M4. The target density is the ring band's planned 60%, and the
 # scan stage's placement is the start, so the chains stay short.
-source flow/media_area.tcl
-set held [hold_media_registers $block]
+source flow/regions.tcl
+set held [concat [hold_ring_registers $block] [hold_media_registers $block]]
+set media_blockage [block_media_box $block]
 global_placement -skip_initial_place -timing_driven -routability_driven \
   -density 0.60 -pad_left 1 -pad_right 1
-release_media_registers $held
+release_registers $held
+create_media_region $block $media_blockage
 estimate_parasitics -placement
 
 # electrical and setup repair
@@ -34,7 +36,7 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-check_media_area $block
+check_media_region $block
 estimate_parasitics -placement
 
 # results

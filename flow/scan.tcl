@@ -1,4 +1,4 @@
-set input pdn
+set input spares
 source flow/load.tcl
 
 set chain_count 16
@@ -58,13 +58,19 @@ proc source_flop {iterm} {
   return ""
 }
 
-# swap every flop but the reset synchronizers' for its scan twin
+# swap every flop but the reset synchronizers' for its scan twin; the spare
+# flops are scan flops already
 set db [ord::get_db]
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set flops {}
+set spares {}
 set skipped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    lappend spares $inst
+    continue
+  }
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} [$master getName] -> drive vt]} {
     if {[string match DFF* [$master getName]]} {
       incr skipped
@@ -93,10 +99,17 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
   lappend flops $scan
 }
-puts "scan: [llength $flops] flops swapped, $skipped left off the chains"
+puts "scan: [llength $flops] flops swapped, [llength $spares] spare flops, $skipped left off the chains"
+set flops [concat $flops $spares]
 
-# provisional placement for stitching by location
+# Provisional placement for stitching by location. The ring and media
+# registers are moved into their places (flow/regions.tcl) and the rest is
+# placed again around them, so that the chains follow the final placement.
 global_placement -density 0.6 -pad_left 1 -pad_right 1
+source flow/regions.tcl
+set held [concat [hold_ring_registers $block] [hold_media_registers $block]]
+global_placement -skip_initial_place -density 0.6 -pad_left 1 -pad_right 1
+release_registers $held
 
 # domains and synchronizer first stages
 set domain_flops {clk_core {} clk_media {}}
@@ -207,7 +220,8 @@ dict for {chain members} $chains {
   }
   $out_term connect $net
   set domain [expr {$chain == $media_chain ? "clk_media" : "clk_core"}]
-  puts [format "scan: chain %2d %-9s %5d flops" $chain $domain [llength $members]]
+  set spare_count [llength [lsearch -all [lmap flop $members {$flop getName}] spare_*]]
+  puts [format "scan: chain %2d %-9s %5d flops, %2d spare" $chain $domain [llength $members] $spare_count]
 }
 
 write_db $stage_dir/scan.odb

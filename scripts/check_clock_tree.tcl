@@ -19,8 +19,8 @@ if {$::env(CHECK_SPEF) eq ""} {
 }
 
 # limits of the specification, ps
-set insertion_limit {clk_core 450 clk_media 300}
-set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 100}]
+set insertion_limit {clk_core 320 clk_media 300}
+set skew_limit {clk_core 70 clk_media 100}
 
 set arrivals {}
 dict for {clock pins} [::clock_arrival::latencies] {
@@ -44,12 +44,12 @@ foreach clock {clk_core clk_media} {
     set high [tcl::mathfunc::max {*}$times]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set skew [expr {$high - $low}]
-    set ok [expr {$skew <= $skew_limit && ($corner ne "slow" || $high <= [dict get $insertion_limit $clock])}]
+    set ok [expr {$skew <= [dict get $skew_limit $clock] && ($corner ne "slow" || $high <= [dict get $insertion_limit $clock])}]
     if {!$ok} {
       incr failed
     }
     puts [format "%s %s %s: %d pins, insertion min %.1f mean %.1f max %.1f ps, skew %.1f ps (limits: skew %s, insertion %s at slow)" \
-      [expr {$ok ? "PASS" : "FAIL"}] $clock $corner [llength $times] $low $mean $high $skew $skew_limit \
+      [expr {$ok ? "PASS" : "FAIL"}] $clock $corner [llength $times] $low $mean $high $skew [dict get $skew_limit $clock] \
       [dict get $insertion_limit $clock]]
   }
 }

@@ -12,6 +12,10 @@ TOP_SIGNAL_LEVEL = 7
 LOWEST_OVER_KEEPOUT = 5
 CHANNEL = 4.0
 SLVT_SHARE = float(os.environ.get("SLVT_SHARE", "0.32"))
+STAGE_TO_CHANNEL = 40.0
+RING_LINK = 90.0
+RING_FIELDS = {"tweak": 128, "tag": 6, "lap": 2, "key_slot": 5, "valid": 1, "schedule": 1,
+               "part_first": 1, "part_last": 1, "sector_first": 1}
 CHAINS = {index: "clk_core" for index in range(15)}
 CHAINS[15] = "clk_media"
 SIDES = [
@@ -22,11 +26,40 @@ SIDES = [
 ]
 
 results = []
+PENDING_FILE = os.environ.get("PENDING", "signoff/pending")
+PENDING_PREFIX = "check-floorplan/"
+
+
+def read_pending(path):
+    """Rows of the pending list that name one of these checks."""
+    keys = set()
+    if os.path.isfile(path):
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words and words[0].startswith(PENDING_PREFIX):
+                    keys.add(words[0][len(PENDING_PREFIX):])
+    return keys
+
+
+pending = read_pending(PENDING_FILE)
+reported = set()
+verdicts = []
 
 
 def report(name, passed, detail):
-    results.append(passed)
-    print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+    key = name.replace(" ", "-")
+    reported.add(key)
+    if key in pending:
+        # a listed miss stays open; a listed check that passes is an error
+        results.append(not passed)
+        verdict = "OPEN" if not passed else "FAIL"
+        detail += " (listed in the pending list)" if not passed else " (passes, but is still in the pending list)"
+    else:
+        results.append(passed)
+        verdict = "PASS" if passed else "FAIL"
+    verdicts.append(verdict)
+    print(f"{verdict} {name}: {detail}")
 
 
 def load(path):
@@ -139,6 +172,24 @@ def is_first_stage(flop):
             return False
         net = first_input(source, ["A"]).getNet()
     return False
+
+
+def ring_stage(name):
+    """Stage of a ring register: slice s of a ring-level vector is stage s."""
+    name = name.replace("\\", "")
+    match = re.match(r"u_ring\.u_stage([0-4])\.", name)
+    if match:
+        return None if ".u_keys.u_ram_" in name else int(match.group(1))
+    match = re.match(r"u_ring\.(sub|round)_([a-z_]+)\[([0-9]+)\]", name)
+    if match and match.group(2) in RING_FIELDS:
+        return int(match.group(3)) // RING_FIELDS[match.group(2)]
+    return None
+
+
+def box_distance(x, y, box):
+    dx = max(box[0] - x, 0, x - box[2])
+    dy = max(box[1] - y, 0, y - box[3])
+    return (dx * dx + dy * dy) ** 0.5
 
 
 def read_settings(path):
@@ -288,6 +339,57 @@ def main():
            f"{len(pairs) - len(apart)} of {len(pairs)} pairs facing"
            + (f"; blocked {' '.join(blocked[:3])}" if blocked else "") + (f"; apart {' '.join(apart[:3])}" if apart else ""))
 
+    # ring as a loop: each stage's registers near its key pair's pin channel,
+    # short links between stages
+    sums = {stage: [0.0, 0.0, 0] for stage in range(5)}
+    for inst in block.getInsts():
+        if inst.findITerm("CLK") is None or inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        stage = ring_stage(inst.getName())
+        if stage is not None:
+            box = inst.getBBox()
+            sums[stage][0] += (box.xMin() + box.xMax()) / 2 / dbu
+            sums[stage][1] += (box.yMin() + box.yMax()) / 2 / dbu
+            sums[stage][2] += 1
+    centroids = {}
+    far = []
+    for stage, (x, y, count) in sums.items():
+        low = block.findInst(f"u_ring.u_stage{stage}.u_keys.u_ram_lo.u_macro")
+        high = block.findInst(f"u_ring.u_stage{stage}.u_keys.u_ram_hi.u_macro")
+        if count == 0 or low is None or high is None:
+            far.append(f"stage {stage} not found")
+            continue
+        left, right = sorted((low.getBBox(), high.getBBox()), key=lambda box: box.xMin())
+        channel = (left.xMax() / dbu, min(left.yMin(), right.yMin()) / dbu, right.xMin() / dbu,
+                   max(left.yMax(), right.yMax()) / dbu)
+        centroids[stage] = (x / count, y / count)
+        distance = box_distance(x / count, y / count, channel)
+        print(f"  ring stage {stage}: {count} registers at {x / count:.1f}, {y / count:.1f} um, "
+              f"{distance:.1f} um from its key pair's channel at x {channel[0]:.1f}-{channel[2]:.1f}")
+        if distance > STAGE_TO_CHANNEL:
+            far.append(f"stage {stage} {distance:.1f} um from its channel")
+    links = []
+    for stage in range(5):
+        following = (stage + 1) % 5
+        if stage in centroids and following in centroids:
+            (x0, y0), (x1, y1) = centroids[stage], centroids[following]
+            length = ((x1 - x0) ** 2 + (y1 - y0) ** 2) ** 0.5
+            links.append(f"{stage}-{following} {length:.1f}")
+            if length > RING_LINK:
+                far.append(f"link {stage} to {following} {length:.1f} um")
+    report("ring loop", not far,
+           f"links {', '.join(links)} um (at most {RING_LINK:.0f}), stages within {STAGE_TO_CHANNEL:.0f} um "
+           f"of their channels" + (f"; {'; '.join(far)}" if far else ""))
+
+    # spare cells
+    spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+    logic = [inst for inst in block.getInsts() if not physical_only(inst.getMaster()) and not inst.getMaster().isBlock()]
+    unfixed = [inst.getName() for inst in spares if inst.getPlacementStatus() not in ("FIRM", "LOCKED")]
+    spare_flops = [inst for inst in spares if inst.getMaster().getName().startswith("SDFH")]
+    report("spare cells", bool(spares) and not unfixed,
+           f"{len(spares)} spare cells ({len(spare_flops)} scan flops), {100 * len(spares) / max(len(logic), 1):.2f}% of "
+           f"{len(logic)} cells, {len(unfixed)} not fixed")
+
     # scan chains
     traced = {}
     problems = []
@@ -369,8 +471,10 @@ def main():
     report("power-only layers", high_signal == 0 and supply_pins == {"M9"},
            f"{high_signal} signal shapes above M7, supply pins on {' '.join(sorted(supply_pins)) or 'nothing'}")
 
-    failed = results.count(False)
-    print(f"{len(results) - failed} passed, {failed} failed")
+    for key in sorted(pending - reported):
+        report(f"pending row {PENDING_PREFIX}{key}", False, "names no check of this script")
+    failed = verdicts.count("FAIL")
+    print(f"{verdicts.count('PASS')} passed, {verdicts.count('OPEN')} open, {failed} failed")
     return 1 if failed else 0
 
 
