@@ -666,21 +666,71 @@ Clock trees
 -----------
 
 Each clock has its own tree from its pin: clk_core from the south edge across the core, clk_media in
-the east beside the egress FIFO. Clock wires are estimated on M5 (19 ohm/um), with BUFx12 root and trunk
-buffers and BUFx8 leaf buffers driving up to 20 flops. The tree builder would put the SRAM clock pins on
-a macro tree of their own, clocked well away from the flops that talk to them, so they are taken off
-before the tree is built. Each then gets a BUFx8 leaf of its own, driven from the net that feeds the
-nearest register leaf, so that it sits at the same depth as that leaf. In run 11 the SRAM pin was added
-to the register leaf itself, sized up to BUFx12, and those leaves at stage 4's key store were the
-latest of the tree. The SDC is read again once the tree exists, so that the port budgets count from
-the mean clock arrival.
+the east beside the egress FIFO. The clk_core pin lies under the K4 pair's west macro, so a BUFx24
+root buffer is fixed in that pair's channel beside the pin. The SDC drives the clock port from a
+BUFx4, which took 85 ps over the 140 um of wire to the tree's root buffers at the core's centre when
+it drove that wire itself. Clock wires are estimated on M5 (19 ohm/um). The trunk is SLVT, BUFx24 at
+the root and BUFx16f in the trunk, with BUFx8 leaf buffers driving up to 20 flops.
 
-After the tree, the clock pins of a leaf that lie over 60 um from its driver get a BUFx8 of their own at
-their centre. In run 11 the placer had drawn the FIFO's read pointer and its Gray copy (11 clk_media
-flops) to x = 87 um, next to the core-side synchronizers and the credit count that read them. Their
-leaves were driven from x = 227 um, and those pins saw 179 ps of slew at TT against sign-off's 60 ps.
-Placement now holds every clk_media register in the media area (see Floorplan), so the step is a
-safeguard.
+The clock gates stand at the leaves. Each gate is cloned once for every cluster of at most 20 of its
+registers, split by location, and each clone (ICGx4, SLVT) drives its cluster from the cluster's
+centre in place of a leaf buffer, so a gate is placed with the registers that it gates. The tree
+builder builds trees only from the two root nets, and gives the gates' leaf nets none. Before this,
+each gate of a large bank drove a subtree of two or three buffer levels, and the tree builder delayed
+the whole free-running tree by five buffers to match it. Release 1.2 has 194 gates in the RTL and 439
+clones. The gates' clock pins are clustered for the tree in groups of at most 8 within 30 um.
+
+The tree builder would put the SRAM clock pins on a macro tree of their own, clocked well away from
+the flops that talk to them, so they are taken off before the tree is built. Each then gets a BUFx12
+leaf of its own, placed four fifths of the way from the nearest register leaf driver to the pin and
+driven from the net that feeds that leaf driver, so that it sits at the same depth as that leaf. The
+SDC is read again once the tree exists, so that the port budgets count from the mean clock arrival.
+After the tree, the clock pins of a leaf that lie over 60 um from its driver get a BUFx8 of their own
+at their centre, as a safeguard.
+
+.. list-table:: Clock-tree trials on release 1.2's placement (clk_core at SS, placement estimate,
+   register and SRAM clock pins)
+   :header-rows: 1
+
+   * - tree
+     - earliest, ps
+     - latest, ps
+     - skew, ps
+     - clock cells
+   * - release 1.1's settings (LVT BUFx12, gates with their own subtrees)
+     - 377.0
+     - 467.5
+     - 90.5
+     - 2,736
+   * - the same in SLVT
+     - 334.9
+     - 412.6
+     - 77.7
+     - 2,736
+   * - SLVT, gates cloned to the leaves, gated nets left without a tree
+     - 285.5
+     - 389.9
+     - 104.4
+     - 591
+   * - and the gates' clock pins clustered by 8 within 30 um
+     - 279.2
+     - 354.5
+     - 75.3
+     - 506
+   * - and BUFx24 and BUFx16f trunk, SRAM leaves BUFx12 near their pins
+     - 270.8
+     - 337.2
+     - 66.4
+     - 506
+   * - and the root buffer fixed beside the pin (as built)
+     - 252.1
+     - 320.3
+     - 68.3
+     - 507
+
+Larger register clusters (30 flops within 50 um, or 16 within 30 um) and the tree builder's
+``-balance_levels`` were also tried and gave no better tree. In the last trial the registers reach
+252 to 309 ps and the SRAM clock pins 287 to 320 ps, the latest being the staging buffer's west pair.
 
 .. list-table:: Clock-tree targets
    :header-rows: 1
@@ -690,17 +740,16 @@ safeguard.
      - clk_core
      - clk_media
    * - insertion delay at SS, latest register or SRAM clock pin
-     - at most 450 ps
+     - at most 320 ps
      - at most 300 ps
    * - skew (latest minus earliest arrival) at SS and FF
-     - at most 100 ps
+     - at most 70 ps
      - at most 100 ps
 
-The limits come from the clock-tree trial, which gave 444 ps of insertion and 84 ps of spread for
-clk_core at SS, with a small margin, so that a later tree that is clearly worse fails. They are the
-project's own targets, not limits of the requirements. ``scripts/check_clock_tree.tcl`` measures both
-on the final layout with extracted parasitics (``make check-clock-tree``). The SDC sets no clock-path
-slew limit, so clock-pin slew is judged by the sign-off's own clock check.
+The clk_core targets are release 1.2's: the tree must meet them as built, and no tree cell is swapped
+or balanced after routing. ``scripts/check_clock_tree.tcl`` measures both clocks on the final layout
+with extracted parasitics (``make check-clock-tree``). The SDC sets no clock-path slew limit, so
+clock-pin slew is judged by the sign-off's own clock check.
 
 Routing and ECO
 ---------------
@@ -716,16 +765,12 @@ to 103 pins) met the 25% margin there and read 333 ps at sign-off with its drive
 SLVT.
 The ECO stage times the routed database with extracted parasitics at SS and FF and repairs by
 threshold-voltage swaps alone: ASAP7's R, L and SL cells share one layout but for the implant layers,
-so a swap moves no pin and needs no routing. The stage first balances each clock tree: every tree
-buffer whose sinks all arrive more than 90 ps after the earliest sink goes one flavor faster, and
-then every one whose sinks all arrive more than 90 ps before the latest one goes one flavor slower,
-so that whole branches move and no shared buffer does (90 ps keeps 10 ps of the skew target in
-hand). Tried on run 12's routed database, this took clk_core's skew at SS from 114.3 to 92.9 ps with
-12 faster and 67 slower buffers; in run 13 it took 112.7 to 90.9 ps with 12 and 55, and the own
-clock-tree check then read 90.9 ps at SS and 76.0 ps at FF. The stage then moves the driver of each pin over its slew limit one
-flavor faster, repairs setup, then hold on every path under 5 ps, since run 12's sign-off read hold
-2.3 ps worse than the stage's own extraction. A repair that added cells and routed their nets again
-stopped on pins without access points next to the new cells (run 11).
+so a swap moves no pin and needs no routing. No clock-tree cell or clock gate is swapped. Release 1.0's
+stage also balanced the clock trees there by swapping whole branches (run 13: clk_core's skew from
+112.7 to 90.9 ps). The stage moves the driver of each pin over its slew limit one flavor faster,
+repairs setup, then hold on every path under 5 ps, since run 12's sign-off read hold 2.3 ps worse than
+the stage's own extraction. A repair that added cells and routed their nets again stopped on pins
+without access points next to the new cells (run 11).
 
 Hierarchy
 ---------
@@ -750,135 +795,250 @@ M1 to M4, so the followpins stop at its edge and only M5 and above cross it.
 ::
 
      north: scan pins
-    +----------------------------------------------------------+-------------+
-    |                          stage 4 <-- stage 3 <-- stage 2 |  keep-out   |
-    |  parser     staging      tweak unit  |              ^    |  54 x 34 um |
-    |  guard      2 x 2        context     v              |    +-------------+
-    |  cmd queue  macros       injector -> stage 0 -> stage 1    egress      |
-    |                                                            assembler   |
-    |              [K0 K0] [K1 K1] [K2 K2] [K3 K3] [K4 K4]       egress FIFO |
-    +------------------------------------------------------------------------+
+    +-------------------------------------------------------------+-------------+
+    | [staging macros ] [ctx]  injector  cmd queue  status  egress |  keep-out   |
+    | parser            tweak unit   ring exit          assembler |  62.6 x 38  |
+    | guard      +---> stage 0 --> stage 1 --> stage 2 --+        +-------------+
+    | namespace  |     stage 4 <------------- stage 3 <--+  egress FIFO        |
+    | table      |   [K0 K0] [K4 K4] [K1 K1] [K3 K3] [K2 K2]     media registers |
+    +----------------------------------------------------------------------------+
      west: ingress        south: status, clk_core         east: egress, clk_media
 
-Data flows from west to east. The ten key macros stand in one row along the south edge, about 200 um
-long with their channels. They are placed in pairs, one pair per stage, with their pin edges (M4, on
-one long side) facing a shared channel that also holds the hold buffers of their inputs, since the
-macro inputs need 50 ps of hold in the kit's model. The ring's logic fills the band above them, about
-90 um tall, at about 60% density. Stage 0 sits beside the injector, and stage 4 closes the loop back to
-it. Stages 3 and 4 read their keys across the band, which the registered key path allows. Blocks leave
-after stage 3, and the exit bus is registered on its way east to the egress assembler, which sits
-below the keep-out with the egress FIFO and the clk_media tree.
+Data flows from west to east. The ten key macros stand in one row along the south edge, 207.4 um
+long with their channels, from x = 41.1 um to 248.5 um, so that the row ends at the media area below
+the keep-out. They are placed in pairs, one pair per stage, with their pin edges (M4, on one long
+side) facing a shared 8 um channel that also holds the hold buffers of their inputs, since the macro
+inputs need 50 ps of hold in the kit's model. The pairs stand in the order K0, K4, K1, K3, K2 from west
+to east, so that the ring closes as a loop. Each stage's registers are placed in the 40 um band
+directly above its own pair. The links from stage 0 to stage 1, from stage 1 to stage 2 and from stage
+3 to stage 4 then span two pairs (about 83 um), and the links from stage 2 to stage 3 and from stage 4
+back to stage 0 span one (about 41 um). Blocks leave after stage 3 and pass the egress assembler on
+their way east to the FIFO in the media area.
 
-The staging macros, two by two, sit just east of the parser, and the context macro beside the tweak
-unit and injector. Macros are placed by script from their data-flow position, not by the macro placer.
+The four staging macros stand in one row along the north edge from the west core edge, as two pairs
+facing their channels, and the context macro stands east of them with its pins towards the injector.
+The parser, guard checker and namespace table keep the west strip below the staging row, beside the
+ingress pins. Macros are placed by script from their data-flow position, not by the macro placer.
 
 The outline was set at RTL freeze from 52% utilization of the first synthesis: 313.2 um x 156.6 um, or
-49,047 um\ :sup:`2`. The floorplan script now fixes it, and the die-area goal of the specification is
-49,050 um\ :sup:`2` at most.
+49,047 um\ :sup:`2`. The floorplan script fixes it, and the die-area goal of the specification is
+49,050 um\ :sup:`2` at most. The outline and the pins stay as released for the chip, so the starting
+utilization follows the netlist. Release 1.2's netlist starts at 49.80%: its cells take 1,068
+um\ :sup:`2` less than the 1.1 RTL's, because the enable multiplexers of the gated banks (Logic
+power) leave the netlist, and the spare cells add 144 um\ :sup:`2`. The utilization target of 52%
+within 0.5 points is therefore missed, and the item stays open with that figure.
 
-The media area is the part of the core below the keep-out, from 50 um west of it to the east edge
-(x = 200.6 um to 312.1 um, y = 1.1 um to 117.5 um). It holds every clk_media register (175 flops): the
-FIFO's read side, the egress port registers and the media half of the reset handshake. Before global
-placement, any clk_media register that the scan stage's placement left outside the area is moved to the
-centre of those inside and held there while the rest is placed, then released for legalization. The
-placement stage fails if a clk_media register ends outside the area. Only the six Gray wires of the
-read pointer cross from there to the core-side synchronizers, under the crossing's maximum delay.
+Placement
+---------
+
+During global placement the ring's registers (each stage's state and key registers and its slice of
+the ring's tweak, tag and sideband vectors) are held in their stage's column above its key pair. They
+keep the arrangement that the scan stage's provisional placement gave them, mapped into the column
+so that their centroid lands at the column's centre, and the rest of the logic is placed around them.
+The scan stage does the same before it stitches the chains, so that the chains follow the final
+placement. The global placer's own fences were tried first, but the placer charges every fence with
+the keep-out's unusable sites (2,343 um\ :sup:`2`, the same figure for every region), so a fence the
+size of a column could not converge (GPL-0307).
+
+The media area is the part of the core below the keep-out, from its west edge to the east edge
+(x = 250.6 um to 312.1 um, y = 1.1 um to 117.5 um). It holds the egress FIFO and every clk_media
+register (175 flops): the FIFO's read side, the egress port registers and the media half of the reset
+handshake. During global placement the clk_media registers, found by query as every register of
+clk_media, are held in a 16 um square at the east core edge centred on the egress pins, and a
+placement blockage keeps the square free of other cells. After global placement the square becomes an
+exclusive placement region of those registers, which the detailed placer keeps for the rest of the
+flow, so that no synchronizer flop can land outside it. A region over the whole media area was tried,
+but the detailed placer moves every cell that is not a member out of a region, and that would have
+emptied the media area of the FIFO. The placement stage fails if a clk_media register ends outside
+the media area. Only the six Gray wires of the read pointer cross from there to the core-side
+synchronizers, under the crossing's maximum delay.
 
 .. figure:: images/units.png
    :width: 100%
 
-   Placement of run 12 by unit (``make units-picture``). Registers and macros are attributed by name,
-   other cells by the first registers that they drive. The keep-out is the empty north-east corner.
+   Placement of release 1.2 by unit (``make units-picture``). Registers and macros are attributed by
+   name, other cells by the first registers that they drive. The keep-out is the empty north-east
+   corner, and the black square in the FIFO at the east edge is the region of the clk_media registers.
 
-.. list-table:: Units against the plan, placement of run 12 (centre, and the 5% to 95% range of cell
-   positions, in um)
+.. list-table:: Ring stages at placement: centroid of each stage's registers, distance to its key
+   pair's channel, and the link to the next stage (``make check-floorplan``, at most 40 um and 90 um)
    :header-rows: 1
-   :widths: 18 30 22 30
+
+   * - stage
+     - registers
+     - centroid x, y, um
+     - channel x, um
+     - to the channel, um
+     - link
+     - link length, um
+   * - 0
+     - 660
+     - 61.9, 65.4
+     - 57.9 to 65.9
+     - 22.3
+     - 0 to 1
+     - 81.3
+   * - 1
+     - 660
+     - 143.2, 65.2
+     - 140.8 to 148.8
+     - 22.1
+     - 1 to 2
+     - 84.7
+   * - 2
+     - 660
+     - 227.9, 65.1
+     - 223.8 to 231.8
+     - 22.0
+     - 2 to 3
+     - 42.0
+   * - 3
+     - 668
+     - 185.9, 65.8
+     - 182.3 to 190.3
+     - 22.7
+     - 3 to 4
+     - 82.2
+   * - 4
+     - 668
+     - 103.7, 66.2
+     - 99.3 to 107.4
+     - 23.1
+     - 4 to 0
+     - 41.9
+
+.. list-table:: Units at placement (centre, and the 5% to 95% range of cell positions, in um)
+   :header-rows: 1
+   :widths: 22 12 18 30
 
    * - unit
-     - plan
+     - cells
      - placed at (x, y)
      - range x, y
    * - parser
-     - west
-     - 39, 70
-     - 3 to 120, 23 to 145
+     - 10,018
+     - 49, 87
+     - 4 to 139, 56 to 142
    * - staging buffer
-     - east of the parser
-     - 43, 106
-     - 6 to 75, 62 to 152
+     - 2,168
+     - 47, 115
+     - 11 to 80, 96 to 148
    * - guard checker
-     - west
-     - 23, 113
-     - 2 to 89, 71 to 135
+     - 1,958
+     - 58, 101
+     - 33 to 124, 91 to 108
    * - command queue
-     - south-west
-     - 62, 39
-     - 44 to 78, 25 to 56
+     - 1,690
+     - 153, 115
+     - 95 to 171, 91 to 134
    * - namespace table
-     - not placed in the plan
-     - 23, 13
-     - 4 to 41, 2 to 23
+     - 725
+     - 19, 52
+     - 3 to 37, 43 to 60
    * - tweak unit
-     - middle, north
-     - 134, 124
-     - 114 to 147, 115 to 136
+     - 674
+     - 149, 104
+     - 123 to 190, 87 to 125
    * - context store
-     - beside the tweak unit and injector
-     - 105, 114
-     - 29 to 131, 28 to 150
+     - 2,132
+     - 120, 115
+     - 41 to 146, 63 to 152
    * - injector
-     - middle, beside stage 0
-     - 97, 79
-     - 46 to 137, 36 to 127
+     - 6,098
+     - 135, 119
+     - 55 to 183, 87 to 152
    * - ring stage 0
-     - beside the injector
-     - 142, 76
-     - 100 to 173, 19 to 112
+     - 9,139
+     - 49, 40
+     - 8 to 109, 7 to 70
    * - ring stage 1
-     - east of stage 0, south band
-     - 108, 34
-     - 49 to 170, 3 to 78
+     - 9,173
+     - 134, 64
+     - 17 to 179, 29 to 99
    * - ring stage 2
-     - east, below the keep-out's west edge
-     - 203, 68
-     - 179 to 230, 44 to 98
+     - 9,230
+     - 249, 50
+     - 211 to 290, 5 to 113
    * - ring stage 3
-     - north band
-     - 256, 66
-     - 218 to 306, 46 to 104
+     - 9,611
+     - 246, 62
+     - 189 to 302, 12 to 127
    * - ring stage 4
-     - north band, back to stage 0
-     - 211, 117
-     - 163 to 283, 54 to 150
-   * - key stores (ten macros)
-     - one row along the south edge
-     - 129, 63
-     - 79 to 251, 23 to 102
-   * - ring exit and shared registers
-     - north band
-     - 161, 135
-     - 135 to 195, 72 to 153
+     - 9,365
+     - 185, 91
+     - 102 to 228, 53 to 145
+   * - ring shared and exit registers
+     - 3,715
+     - 148, 78
+     - 69 to 217, 62 to 90
    * - egress assembler
-     - below the keep-out
-     - 176, 127
-     - 100 to 215, 91 to 153
+     - 3,541
+     - 207, 129
+     - 152 to 235, 99 to 152
    * - egress FIFO
-     - below the keep-out
-     - 267, 94
-     - 217 to 309, 71 to 117
+     - 9,007
+     - 283, 77
+     - 257 to 309, 35 to 113
    * - status unit
-     - south, west of the key row
-     - 94, 43
-     - 84 to 101, 18 to 63
+     - 1,636
+     - 189, 124
+     - 175 to 204, 112 to 141
+   * - spare cells
+     - 1,083
+     - 167, 79
+     - 12 to 302, 11 to 146
 
-The front end, the injector, stage 0 and the key row are where the plan puts them, and the FIFO with
-every clk_media register is below the keep-out. The timing-driven placer does not follow the plan's
-loop for the other stages. Stages 0, 2 and 3 lie above their own key pairs (channels at about x = 125,
-208 and 251 um). Stage 1 lies south-west of stage 0, about 60 um west of its pair, and stage 4 lies with
-the exit registers in the north band, about 80 um from its pair, so their key reads cross the band as
-the registered key path allows. The egress assembler sits next to the exit registers in the north
-band, about 90 um west of the planned position, so its FIFO writes cross to the east within clk_core.
+Every stage's registers lie 22 to 23 um from their own pair's channel, and every link is at most 85
+um long. The stages' combinational logic is attributed by the registers that it drives, and each
+S-box drives its own stage's first register from the previous stage's registers. The placer puts each
+S-box beside its inputs, in the previous stage's column, so a stage's logic centre lies towards the
+previous stage (stage 4's logic at x = 185 um, beside stage 3). Stages 2 and 3 spill into the south of
+the media area below the FIFO, which is core-domain area. The egress assembler sits north of the ring
+exit, between it and the FIFO and west of the keep-out. The status unit sits next to the egress
+assembler, about 120 um from its pins at x = 97 to 102 um on the south edge, and placement repair
+met its output budget with 0.2 ps to spare.
+
+Spare cells
+-----------
+
+Spare cells are placed by script before the scan stage and fixed (``flow/spares.tcl``): one cluster in
+each tile of a 16 x 8 grid over the core whose centre is clear of the keep-out and of the macros (5 um
+from each macro, 8 um on its pin edge), placed as near that centre as the tile allows. Release 1.2 has
+83 clusters of 13 cells, 1,079 cells of 144.0 um\ :sup:`2`, 1.17% of the placed cells.
+
+.. list-table:: One spare cluster (three rows, 2.16 um x 0.81 um)
+   :header-rows: 1
+
+   * - cell
+     - count
+     - connections
+   * - SDFHx1_ASAP7_75t_R
+     - 2
+     - D tied low, SE on scan_en, CLK on the free-running clk_core tree, on the scan chain of its strip
+   * - NAND2x1, NOR2x1, INVx2
+     - 2 each
+     - inputs tied low, output open
+   * - BUFx2, AOI22x1, OAI22x1, AO22x1
+     - 1 each
+     - inputs tied low, output open (the AO22x1 with an INVx2 on one select makes a 2:1 multiplexer)
+   * - TIELOx1
+     - 1
+     - drives every tied input of its cluster
+
+The clusters are named by tile (``spare_c07r03_*``, column 7 and row 3), and the cells by kind and
+number (``spare_c07r03_nand_1``). Tile rows 0 and 1 (y = 10 um and 30 um) hold clusters only west of
+the key row and in the media area, rows 2 to 4 (y = 49 um to 87 um) one in every column, and rows 5
+to 7 those clear of the staging and context macros and of the keep-out. The spare flops (166) are scan
+flops on the clk_core chains, so every flop still shifts and a spare that an ECO uses is a scan flop.
+The clock-tree builder puts each on its nearest free-running leaf.
+
+A metal-only ECO uses a spare by clearing its dont_touch (the combinational spares and the ties are
+dont_touch, so that repair leaves them), disconnecting its inputs from the cluster's tie net,
+connecting them and its output to the nets of the change, and routing only those nets by
+incremental routing. A spare flop keeps its scan and clock connections and
+gets its D input from the change. The base layers do not change, so the GDS changes only in metal and
+vias.
+
 
 .. list-table:: Pins by side
    :header-rows: 1

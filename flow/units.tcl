@@ -24,6 +24,7 @@ set units {
   egress   "egress assembler"    25
   fifo     "egress FIFO"         14
   status   "status unit"         11
+  spares   "spare cells"          4
   reset    "reset synchronizers"  9
   clock    "clock tree"          22
   other    "unattributed"        20
@@ -46,7 +47,9 @@ foreach inst [$block getInsts] {
   set handle($id) $inst
   lappend cells $id
   set name [$inst getName]
-  if {[regexp {^u_ring\.u_stage[0-9]+\.u_keys\.} $name]} {
+  if {[string match spare_* $name]} {
+    set unit($id) spares
+  } elseif {[regexp {^u_ring\.u_stage[0-9]+\.u_keys\.} $name]} {
     set unit($id) keys
   } elseif {[regexp {^u_ring\.u_stage([0-9]+)\.} $name -> stage]} {
     set unit($id) stage$stage
@@ -255,8 +258,11 @@ for {set entry 1} {$entry <= $last} {incr entry} {
     odb::dbModule_create $block spare$entry
   }
 }
+# The spare cells are dont_touch, which forbids a change of module; this
+# copy of the database is only drawn.
 foreach id $cells {
   if {[info exists module($unit($id))]} {
+    $handle($id) setDoNotTouch false
     $module($unit($id)) addInst $handle($id)
   }
 }
