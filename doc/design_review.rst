@@ -13,7 +13,9 @@ and on the final netlist of run 11, and again on that of run 13.
 
 C1 is the change of function of release 1.1, made as an ECO on the layout of release 1.0, and its row
 names the testbench runs and planted faults that cover it. L1 to L4 come from the review of release 1.0
-and are open, because each needs a new placement.
+and are taken up by release 1.2's new placement. P1 to P5 come from the review of the release 1.2 plan
+(architecture, "Release 1.2: power recovery on a new placement"), and each changed the plan or the
+limits. Rows marked open are not yet closed by a signed-off layout of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -181,26 +183,65 @@ and are open, because each needs a new placement.
    * - L1
      - Ring stages 1 and 4 are placed 60 to 80 um from their key pairs, and the egress assembler 90 um
        west of its planned position. The placement does not follow the plan's loop.
-     - minor, open
-     - None in release 1.1, because it needs a new placement. The key reads of stages 1 and 4 cross
-       the band on the registered key path.
-     - placement picture by unit of run 12 (specification, Floorplan)
+     - minor
+     - Release 1.2 orders the key pairs K0 K4 K1 K3 K2 and holds each stage's registers above its own
+       pair during placement. Run 16: every stage 22 to 23 um from its pair's channel, ring links 41.9
+       to 84.7 um. The egress assembler lies north of the ring exit, west of the keep-out.
+     - floorplan check (ring loop) and units table of run 16 (specification, Floorplan)
    * - L2
      - clk_core's tree has 429 ps of insertion and 91 ps of skew at SS only after routing. As built it
        reads 112.7 ps of skew, and the ECO stage balances it by VT swaps of whole branches.
      - minor, open
-     - None in release 1.1, because a tree that is balanced as built needs a new placement.
-     - run 13 record (ECO stage, own clock-tree check)
+     - Release 1.2's tree has its gates at the leaves, an SLVT trunk and a root buffer beside the pin,
+       and the ECO stage no longer balances it. Run 16 as built (placement estimate): 257.7 to 315.0
+       ps at SS, 57.3 ps of skew. Open until the routed layout's own clock-tree check passes.
+     - run 16 record; own clock-tree check on the final layout
    * - L3
      - Detailed routing takes 2 h 45 min from 37,185 violations at its first iteration, of which M2
        end-of-line (14,475) is the largest group.
      - minor, open
-     - None in release 1.1, because it needs a new placement.
-     - run 13 record (detailed routing)
+     - Release 1.2 has a new placement, but its detailed routing has not run to the end.
+     - run 16 record (detailed routing)
    * - L4
      - The base layers of release 1.0 hold no spare cells, so no metal-only ECO is possible on its
        layout.
+     - serious
+     - Release 1.2 places 83 clusters of 13 spare cells (1,079 cells, 166 of them scan flops on the
+       chains) before placement. The C1 change of release 1.1 added cells to the base layers.
+     - floorplan check (spare cells), own scan check, equiv, structure and rtl on run 16's placement
+   * - P1
+     - The power goal bounds the mean power over the workload run. A slower block spreads the same
+       energy over a longer run and passes with no energy saved, and a window over idle time lowers
+       the mean the same way.
+     - serious
+     - The limits fix the power run (the whole workload test from 0 ns) and add goals on the sector
+       period (at most 775 cycles) and on the window (at least 11,900 ns).
+     - goals in the recorded run; run 15 (release 1.1: 772 cycles, 12,591.5 ns)
+   * - P2
+     - A rebuild of release 1.0 or 1.1 at its own commit beside the new lock fails lock and goals.
+     - serious
+     - ``make release-1.0`` and ``make release-1.1`` unpack each release commit into a folder of its
+       own with no lock beside it and run its own ``make signoff``, judged by its own limits.
+     - both tried through synthesis in run 15 (netlists equal by SHA-256 with source paths made
+       relative)
+   * - P3
+     - Stages above their own key pairs on release 1.0's key row put stages 3 and 4 in the media area
+       and make the ring a line whose link from stage 4 to stage 0 is about 166 um.
+     - serious
+     - The ring as a loop, each stage's registers within 40 um of its pair's channel and every link
+       at most 90 um, with the pairs in the order K0 K4 K1 K3 K2 and the row clear of the media area.
+     - floorplan check (ring loop), units table and picture of run 16
+   * - P4
+     - Spare scan flops off the chains fail the floorplan and scan checks, and spare non-scan flops
+       make the block less than full scan once an ECO uses them.
+     - serious
+     - The spare flops are SDFH on their strip's chain with D tied, clocked from the free-running
+       clk_core tree.
+     - own scan check (17 of 17), equiv, structure and rtl on run 16's placement
+   * - P5
+     - The outline is kept, and the starting utilization must stay at 52% within 0.5 points, while
+       spare cells and power changes move the cell area.
      - serious, open
-     - None in release 1.1, because spare cells can only be added with a new placement. The C1 change
-       therefore adds cells to the base layers.
-     - release 1.0 (the flow places no spare cells)
+     - The outline stays. Release 1.2 starts at 49.80%: 1,068 um2 less cell area than the 1.1 RTL
+       (the gated banks' enable multiplexers) and 144 um2 of spare cells. Listed in the pending list.
+     - floorplan check (utilization)

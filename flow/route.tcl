@@ -1,9 +1,10 @@
 set input grt
 source flow/load.tcl
 
-# detailed routing on the global routes stored in the database
+# Detailed routing on the global routes stored in the database, with a
+# violation report after every iteration, so that the first can be read.
 detailed_route -output_drc $stage_dir/route_drc.rpt -output_maze $stage_dir/route_maze.log \
-  -or_seed 1 -drc_report_iter_step 5 -verbose 1
+  -or_seed 1 -drc_report_iter_step 1 -verbose 1
 
 # The database is written before any check, so that a failing check leaves
 # the routed result to inspect; the stage's key is kept only if all pass.

@@ -1,0 +1,133 @@
+Run 16: release 1.2 from synthesis through global routing
+=========================================================
+
+The flow of commits ``4bd583b`` to ``9d55489`` on the RTL of ``894cb7f`` (release 1.1's function with the
+clock gates of run 15), in ``build/flow``: the key row in the order K0 K4 K1 K3 K2, the ring's registers
+held in their columns during placement, spare cells, and a clock tree with its gates at the leaves.
+Detailed routing was not run on it.
+
+Placement
+---------
+
+The first placement held each stage's registers in its column with their arrangement scaled from the
+scan stage's placement. Stage 1's registers then sat 8 um west of their column's centre and stage 2's
+3 um west of theirs, and the link from stage 1 to stage 2 measured 91.0 um against 90. The mapping now
+puts each stage's centroid at its column's centre.
+
+Two tool behaviours set the method. The global placer charges every placement region with the
+keep-out's unusable sites, whatever its position::
+
+   [INFO GPL-0015] Region area:                  1865.340 um^2
+   [INFO GPL-0017] Fixed instances area:         2343.589 um^2
+   [ERROR GPL-0307] RePlAce divergence detected: ...
+
+so fences in the columns could not converge, and the registers are held instead. The detailed placer
+moves every cell that is not a member out of a region. With an inclusive region over the whole media
+area (12,000 cells inside, 175 of them members) it was still searching for legal places after 25 min
+in ``dpl::Opendp::diamondSearch`` and was stopped. The clk_media registers now have a 16 um square of
+their own, kept free by a blockage during global placement.
+
+.. list-table:: Placement, release 1.0 (run 13) and release 1.2 (run 16)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.2
+   * - setup WNS at placement, SS
+     - not kept
+     - +1.6 ps
+   * - cells after placement
+     - not kept
+     - 91,916 (5.5% SLVT)
+   * - HPWL after legalization
+     - 646,494 um
+     - 710,735 um
+   * - ring links, register centroids
+     - up to 101 um (stage 1 to 2)
+     - 81.3, 84.7, 42.0, 82.2, 41.9 um
+   * - stage registers to their pair's channel
+     - 60 to 80 um for stages 1 and 4
+     - 22.0 to 23.1 um
+   * - utilization at floorplan / at placement
+     - 52.06% / not kept
+     - 49.80% / 52.72%
+
+The half-perimeter wirelength is 10% longer than release 1.0's. The units table in the
+specification shows where it goes. Each S-box sits beside its inputs in the previous stage's column,
+and stages 2 and 3 spill into the south of the media area. The status unit sits beside the egress
+assembler, about 120 um from its pins, which now lie under the K4 pair. Not examined further.
+
+``signoff run --only equiv,structure,rtl`` on the placed database with the spare cells (configuration
+copy in ``build/trial_place.toml``) passed all three. The own scan check passed 17 of 17 on it (16,047
+flops, 166 of them spares), the floorplan check 15 with the utilization open, and ``signoff run
+--early`` 5 of 5.
+
+Clock tree
+----------
+
+The tree was designed in trials that build the tree and stop (placement estimate, clock wires on M5).
+The specification's section Clock trees gives each trial. In the first trial with release 1.1's
+settings, clk_core reached 377 to 468 ps at SS. The register tree was delayed by five BUFx12 at its
+root to match the gates' subtrees::
+
+   delaybuf_28_clk_core BUFx12_ASAP7_75t_SL (132.3,48.6) fanout 2
+   ...
+   delaybuf_31_clk_core BUFx12_ASAP7_75t_SL (149.8,71.0) fanout 2
+   clkbuf_regs_0_clk_core BUFx12_ASAP7_75t_SL (155.6,78.3) fanout 2
+
+With the gates cloned to the leaves, the trunk in SLVT and a root buffer fixed beside the pin, the
+trial gave 252 to 320 ps. In the stage itself one clone of the staging buffer's queue1 gate and one of
+FIFO entry 9 came out 74 to 77 ps before the latest pin, so leaf drivers more than 60 ps early now get
+a BUFx4 ahead of them. Two did.
+
+.. list-table:: The clock-tree stage as built (placement estimate, SS / FF)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run 13)
+     - release 1.2
+   * - clk_core, registers and SRAMs, ps
+     - 444 latest, 84 spread (trial)
+     - 257.7 to 315.0 / 184.3 to 230.9
+   * - clk_core skew, ps
+     - see above
+     - 57.3 / 46.6
+   * - clk_media, ps
+     - not kept
+     - 94.8 to 104.3 / 59.3 to 64.2
+   * - hold buffers
+     - 8,432
+     - 10,857
+   * - setup WNS after repair, SS
+     - +0.3 ps
+     - -17.5 ps (9 ends, status_data)
+   * - hold WNS, FF
+     - +9.9 ps
+     - +9.9 ps
+
+The setup misses are status_data outputs. Their path runs from the status queue's read pointer
+through its read multiplexer to the pins on the south edge, about 120 um. Repair at global routing
+and the ECO stage act on them next.
+
+Global routing
+--------------
+
+A first global routing on the tree before the early-leaf buffers ended with no overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.2
+   * - total wirelength
+     - 1,073,997 um
+     - 1,125,333 um
+   * - M2 / M3 / M4 usage
+     - 56.2 / 50.6 / 34.8%
+     - 56.4 / 50.5 / 38.6%
+   * - setup WNS before repair
+     - -79.5 ps
+     - -41.5 ps
+
+It was stopped during repair once the tree changed.
