@@ -11,49 +11,52 @@ the memory release that no longer ships the 256x128 SRAM.
 
 ![layout](doc/images/layout.png)
 
-The final routed layout of release 1.1 (run 14, `runs/14_escape_eco.rst`), made by `make
-eco-picture`: cells in green, SRAM macros in pale green, signal wires on M2 (red) to M4 (blue) and
-above. The empty north-east corner is the fuse-bank keep-out. It is release 1.0's layout (run 13)
-with the escape ECO; the window below shows the ten escape cells and their nets, highlighted, with
-the other nets' wires hidden.
+The final routed layout of release 1.1 (run 14, `runs/14_escape_eco.rst`): cells in green, SRAM
+macros in pale green, signal wires on M2 (red) to M4 (blue) and above. The empty north-east corner is
+the fuse-bank keep-out. Release 1.2's placement by unit is below (run 16, `make units-picture`); it
+has no routed layout yet.
 
-![escape ECO](doc/images/escape_eco.png)
+![release 1.2 placement by unit](doc/images/units.png)
 
 ## Status
 
-Release 1.0 and release 1.1 are signed off. Release 1.1 is the current hand-off.
+Release 1.0 and release 1.1 are signed off. Release 1.1 is the current hand-off: its views are the
+ones in `views/`, and `make release-1.1` rebuilds it from its own commit `e695c42`. Release 1.2 is in
+work and is not signed off.
 
-Release 1.1 changes one function: a sector whose PI carries the application tag 0xFFFF (the escape
-value of Type 1 protection) is not checked and reports neither code 1 nor code 2 (the interface
-specification, Status). It is made as an ECO on release 1.0's routed layout. The RTL and testbench
-change is `eco/escape.patch`, applied by `make eco-source` to a copy of `rtl/` and `tb/`, which stay as
-release 1.0 built them, so that `make gds` rebuilds release 1.0's layout from the committed files. The
-ECO stage (`eco/escape.tcl`, `eco/escape_timing.tcl`) finds the points of the change by query, adds
-the escape as ten standard cells next to the guard checker's registers, routes the 28 new and changed
-nets with every other net's wiring held as fixed shapes, and repairs hold by flavor swaps of data
-cells. The sign-off configuration judges the ECO layout, with a `[frozen]` table on the base's final
-database.
+Release 1.2 keeps release 1.1's function, ports, pins, pin order and outline, and lays the block out
+again from synthesis, with the application-tag escape now in `rtl/` and `tb/` themselves. Its goals
+are the locked limits with three more: logic power (`power_mw - macro_power_mw`) at most 47.0 mW over
+the whole workload test, a sector period of at most 775 cycles and a power window of at least
+11,900 ns.
 
-State of release 1.1 at this commit (run 14, `runs/14_escape_eco.rst`; release record
-`runs/release_1.1.rst`):
+State of release 1.2 at this commit (runs 15 and 16, `runs/15_power_baseline.rst`,
+`runs/16_loop_placement.rst`):
 
 | item | state |
 |---|---|
-| `signoff run --record` on the ECO layout (commit `09f4239`, figures at `a78a177`) | `SIGNOFF PASS`, 31 checks passed (antenna, levels and record not applicable) |
-| `signoff run --release` on the same layout | `SIGNOFF PASS`, 32 checks passed, `record` 17 of 17 against the recorded figures (commit `a78a177`) |
-| `frozen` (start: release 1.0's final database) | ports, pins, pin order, outline, placement and clock trees unchanged; 10 cells added, 0 removed, 14 resized, 0 moved, 28 nets rerouted |
-| release 1.0 rebuilt from the committed files (`make gds`, 4 h 8 min) and compared by content (`make base-check`) | equal: netlist SHA-256 equal, SPEF and GDS equal once their written dates are set to the release's (00:53:45 and 00:51:52) |
-| ECO stage (`make escape-route`, `make escape`) | about 3 min to route (detailed routing 89 s, 0 violations after five iterations), then extraction, timing and GDS; hold swaps of 14 cells, no setup repair |
-| own checks of the final layout (floorplan, scan shift, reset, clock tree) | pass: 14, 17, 14 and 4 of each; clock-tree figures equal release 1.0's |
-| model tests (`python3 -m pytest model`) | 31 passed, 7 of them on the escape |
-| flow on the 1.1 netlist through placement, early sign-off and floorplan check (CI) | pass (`signoff run --early`: 5 checks; floorplan check 14 of 14) |
+| release 1.1 under the new power run (`signoff run --only power` on its layout) | logic 52.57 mW (power 140.29, macros 87.72), 12,591.5 ns, 1,766.5 nJ; 5.57 mW over the goal |
+| power table by kind, bank and unit (specification, Logic power; `scripts/power_doc`) | made from release 1.1's run; reconciles with the sign-off's split within 0.001 mW |
+| clock gates on 25 idle register banks (commit `894cb7f`) | 98 gates added; lock, design, bench, coverage, mutants and faults pass (sector period 772 cycles, resume latency 5); about 6 mW of flop power expected, not measured on a layout |
+| loop placement (K0 K4 K1 K3 K2, registers held above their pairs) | ring links 41.9 to 84.7 um, stages 22.0 to 23.1 um from their channels (at most 90 and 40) |
+| clk_media registers | held in a 16 um region at the egress pins, 175 of 175 inside the media area |
+| spare cells | 1,079 cells in 83 clusters (166 SDFH flops on the chains); equiv, structure and rtl pass on the placement |
+| clock tree as built (placement estimate, SS) | clk_core 257.7 to 315.0 ps (skew 57.3 ps), FF skew 46.6 ps, against 320 ps and 70 ps |
+| global routing | no overflow; setup -10.2 ps on 3 status outputs, hold +7.7 ps at FF |
+| utilization at floorplan | 49.80%, outside 52% within 0.5 points; listed in `signoff/pending` (the outline stays) |
+| releases 1.0 and 1.1 rebuilt through synthesis (`make release-1.0`, `make release-1.1`) | both give one netlist (SHA-256 equal with the source paths made relative) |
+| detailed routing, ECO, views, `signoff run --record` and `--release` on release 1.2 | not run to the end at this commit |
 
-CI (`bash .ci/run`) passed on a clean clone of `19b7eb7` with an empty HOME in 24.2 min (6 steps); later
-commits change only the records and this README.
+What is open for release 1.2: the whole sign-off of its layout; the measured logic power; the clock
+tree on the routed layout; the first-iteration violations of detailed routing and the cause of the M2
+end-of-line group (review row L3); hold figures against release 1.0's; the starting utilization; the
+integration notes and views for release 1.2. One control mutant survives the locked testbench
+(key slot 21's generation gate stuck open); the extra bench `tests/resume_slot_tb.sv` catches it,
+but an extra bench does not count at a release. The DRC deck samples 103 of 512 windows.
 
-The figures below are release 1.1's, from run 14's `signoff run --record` on commit `09f4239`
-(figures committed at `a78a177`) and the own checks on the same layout. Where release 1.0 (run 13,
-`runs/release_1.0.rst`) differs, its figure is given in brackets.
+Release 1.1's figures, from run 14's `signoff run --record` on commit `09f4239` (figures committed
+at `a78a177`) and the own checks on the same layout. Where release 1.0 (run 13, `runs/release_1.0.rst`)
+differs, its figure is given in brackets.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -90,37 +93,14 @@ The figures below are release 1.1's, from run 14's `signoff run --record` on com
 | coverage, lines / branches | 90% / 90% | 100% / 100% (1,216 lines, 728 branches) | run 14 (`coverage`) |
 
 What is closed: release 1.0 and release 1.1, each with everything that the requirements and the
-locked limits ask of the block, and for release 1.1 the ECO's requirements (the layout of release
-1.0 kept, the change added as a scripted stage, judged by `frozen`), except the choice of
-`files.synth` below.
+locked limits of its own commit ask of the block. Release 1.1's own open items are in its release
+record (`runs/release_1.1.rst`): its `files.synth` was release 1.0's netlist with the escape cells,
+its ECO routing held every other net's wiring as fixed shapes, which the router does not keep the M3
+corner-to-corner rule against, and `make signoff` from a clean checkout was not run as one command.
 
-What is open:
-
-- `files.synth` is not the 1.1 RTL synthesized on its own: equiv against that netlist left the CRC
-  registers' XOR trees undecided, and the flow on it stopped at placement with a media synchronizer
-  flop 8 um outside the media area (`runs/14_escape_eco.rst`). `files.synth` is release 1.0's
-  synthesized netlist with the escape cells (`make eco-netlist`); `rtl` compares the ECO layout with
-  the 1.1 RTL, with 32 CRC compare points on random cycles.
-- The ECO's routing holds every unchanged net as fixed shapes, and the router does not keep the M3
-  corner-to-corner rule against them: the first ECO layout had seven such markers, kept out since by
-  blockages from sign-off's routing markers (`eco/escape_blockages.txt`). Another ECO on this layout
-  needs the same round.
-- The DRC deck runs on 103 of the die's 512 windows, as sign-off draws them (release 1.0 likewise).
-  Two more draws on release 1.1's GDS (`signoff run --only drc --seed 2` and `--seed 3`, own
-  folders) passed too; the windows that no draw reached were not checked by the deck.
-- `make signoff` from a clean checkout (release 1.0's flow for about four hours, then the ECO) was
-  not run as one command; its parts were run in order from the committed files.
-- Findings from the review of release 1.0, kept because each needs a new placement (review rows L1 to
-  L4): ring stages 1 and 4 are placed 60 to 80 um from their key pairs and the egress assembler 90 um
-  west of the plan, so the placement does not follow the plan's loop; clk_core's tree has 429 ps of
-  insertion and 91 ps of skew at SS, balanced after routing by VT swaps of whole branches rather than
-  by the tree itself; detailed routing takes 2 h 45 min from 37,185 first-iteration violations, most
-  of them M2 end-of-line; the base has no spare cells, so no metal-only ECO is possible on it.
-- One control mutant survives (the K1 generation's reset value, argued equivalent in the
-  specification).
-
-The RTL of release 1.0 is frozen at commit `21cc135` and stays in `rtl/`; release 1.1's RTL is that
-with `eco/escape.patch`. The outline is fixed in the floorplan script. Coverage is part of CI.
+The RTL was frozen at commit `21cc135` for release 1.0. Release 1.2's RTL is release 1.1's with the
+escape and with the clock gates of commit `894cb7f`, the one change made for power, whose commit
+names the power report's lines that it acts on. The outline is fixed in the floorplan script.
 
 ## Tools
 
@@ -133,27 +113,22 @@ Icarus Verilog, GNU make and Python 3 with pytest and cryptography (the model's 
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs, then `make ci` |
-| `make ci` | model tests, the patched copy (`make eco-source`), `signoff run --only lock,design,bench,coverage,mutants,faults` on it, the flow on the 1.1 netlist through placement, `signoff run --early` on that placement and the floorplan check |
-| `make signoff` | every result from a clean checkout: release 1.0's flow to GDS, the base comparison, the escape ECO, release 1.1's hand-off views, the whole `signoff run` and the own checks of the final layout |
-| `make views` | release 1.1's hand-off views in `build/views` from the ECO layout: GDS, LEF, Liberty for func mode at SS, TT and FF and for shift mode at SS, netlist, SPEF, SDC for each mode and checksums (`doc/integration.rst`); the small ones are committed in `views/` |
-| `make views-1.0` | release 1.0's views, from the rebuilt base, in `build/views_1.0` |
-| `make gds` | release 1.0's layout, rebuilt from the committed files (`build/flow`) |
-| `make base-check` | compares the rebuilt base with release 1.0: netlist and SPEF by SHA-256, the GDS with its dates cleared (`scripts/compare_base`, `eco/release_1.0.sums`) |
-| `make escape-route`, `make escape` | the ECO stage on the base's final database: placement of the escape cells, routing of the 28 new and changed nets with every other net held (`eco/escape_blockages.txt` for the router's blind spot), then extraction, timing repair, the final database and GDS (`build/eco`) |
-| `make eco-picture` | release 1.1's layout picture and the window on the escape cells (`doc/images/`) |
-| `make eco-source`, `make eco-netlist`, `make eco-flow`, `make eco-synth` | the patched RTL and testbench in `build/eco/src`, release 1.0's synthesized netlist with the escape cells (sign-off's `files.synth`), the whole flow on that netlist (`ECO_FLOW_STAGE=`, placement by default), and the 1.1 RTL synthesized on its own |
+| `make ci` | model tests, `signoff run --only lock,design,bench,coverage,mutants,faults`, the flow through placement, `signoff run --early` on that placement and the floorplan check |
+| `make signoff` | every result from a clean checkout: the flow to GDS, the hand-off views, the whole `signoff run` and the own checks of the final layout |
+| `make synth floorplan macros pdn spares scan place cts grt route eco final gds` | the flow stage by stage; each stage saves `build/flow/STAGE.odb` and reruns only when its inputs change |
+| `make views` | the hand-off views in `build/views` from the final layout: GDS, LEF, Liberty for func mode at SS, TT and FF and for shift mode at SS, netlist, SPEF, SDC for each mode and checksums (`doc/integration.rst`); the small ones are committed in `views/` |
+| `make release-1.0`, `make release-1.1` | an earlier release rebuilt from its own commit (see Releases) |
 | `python3 -m pytest model` | reference model and its known-answer tests |
 | `make check-macros` | elaborates the RTL against the release's macros; fails on a withdrawn shape |
-| `make synth floorplan macros pdn scan place cts grt route eco final gds` | release 1.0's flow stage by stage; each stage saves `build/flow/STAGE.odb` and reruns only when its inputs change (with `OUT=` and `SYNTH_DB=` the same stages on another netlist) |
-| `make check-floorplan` | utilization, SLVT share, keep-out, pin sides, macro orientation, chains and routing layers of the placed design |
+| `make check-floorplan` | utilization, SLVT share, keep-out, pin sides, macro orientation, ring loop, spare cells, chains and routing layers of the placed design; a miss listed in `signoff/pending` reads OPEN |
 | `make check-final` | the same on the final layout, scan shift through every chain of the final netlist, the four-state reset simulation and the clock-tree check |
-| `make check-scan`, `make check-reset`, `make check-clock-tree` | scan shift (`SCAN_DB=`), four-state reset simulation (`RESET_NETLIST=`), clock insertion and skew |
+| `make check-scan`, `make check-reset`, `make check-clock-tree` | scan shift (`SCAN_DB=`), four-state reset simulation (`RESET_NETLIST=`), clock insertion and skew (`CLOCK_DIR=`) |
+| `scripts/power_doc` | the logic power tables by kind, bank and unit from a power run (`POWER_ODB=`, `POWER_NETLIST=`, `POWER_RST=`) |
 | `make report` | worst paths, slack summary and threshold-voltage share of a stage |
 | `make ir-study IR_VARIANT=...` | static IR-drop study of a grid variant on a placed database (a diagnosis, not sign-off) |
 | `make picture` | the layout picture from the final database |
 | `make units-picture` | the placement picture by unit, with a table of where each unit landed |
 | `make ir-map` | the static IR-drop map from the last sign-off run's voltages |
-| `signoff run signoff/aitne_xts.toml --only bench --out build/signoff_bench` | the testbench on the 1.1 RTL (after `make eco-source`) |
 
 `build/` holds every generated file and is not committed. It can be a link to a cache folder.
 
@@ -178,13 +153,13 @@ differ only there.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the Verilog of release 1.0, one module per file |
-| `eco/` | release 1.1: the RTL and testbench patch, the ECO stage's scripts, its routing blockages and release 1.0's checksums |
+| `rtl/` | the Verilog, one module per file |
 | `models/` | the fakeram7_64x256 model that the kit lacks |
-| `tb/` | the top-level testbench of release 1.0 (release 1.1's is patched by `eco/escape.patch`) |
+| `tb/` | the top-level testbench (locked) |
 | `model/` | the Python reference model, the ring's cycle model and the vector generator |
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `tests/faults/` | planted faults for `signoff`'s faults check |
+| `tests/resume_slot_tb.sv` | extra bench: parks and resumes on key slot 21 |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | ORFS settings and the own stages, floorplan to hand-off views |
 | `scripts/` | own checks |
