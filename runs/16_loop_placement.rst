@@ -1,10 +1,10 @@
 Run 16: release 1.2 from synthesis through global routing
 =========================================================
 
-The flow of commits ``4bd583b`` to ``9d55489`` on the RTL of ``894cb7f`` (release 1.1's function with the
+The flow of commits ``4bd583b`` to ``7ea01ef`` on the RTL of ``894cb7f`` (release 1.1's function with the
 clock gates of run 15), in ``build/flow``: the key row in the order K0 K4 K1 K3 K2, the ring's registers
-held in their columns during placement, spare cells, and a clock tree with its gates at the leaves.
-Detailed routing was not run on it.
+held in their columns during placement, spare cells, and a clock tree with its gates at the leaves,
+then global and detailed routing.
 
 Placement
 ---------
@@ -130,4 +130,84 @@ A first global routing on the tree before the early-leaf buffers ended with no o
      - -79.5 ps
      - -41.5 ps
 
-It was stopped during repair once the tree changed.
+It was stopped during repair once the tree changed. Global routing on the final tree also ended with
+no overflow (M2 56.5%, M3 50.6%), and its repair left setup at -10.2 ps on 3 status outputs (TNS
+-21.8 ps) and hold at +7.7 ps at FF, with 748 more hold cells.
+
+Detailed routing
+----------------
+
+Detailed routing ran on 10 threads. Its first iteration took 13.5 min (release 1.0: 34 min) and ended
+with 34,488 violations, against 37,185 in release 1.0 and the target of 10,000::
+
+   [INFO DRT-0199]   Number of violations = 34488.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0   2045      0    227      0     92      0      1      0      1      0      0
+   Metal Spacing      109    709      0   1466      0    196      0      4      0      2      0      2
+   Recheck             30   6941      0   3875      0    734      0    147      0     48      0      4
+   Short                0   2107     69    507     22    308     14     71     12    114      4      3
+   eolKeepOut           0  13110      0    719      0    449      0      6      0      3      0      0
+
+The router writes no report of its first iteration, so the report after the second (4,849
+violations, ``route_drc.rpt-1.rpt``) was read against the placement, each marker given to the cell
+under its centre. Of the 2,145 M2 end-of-line keep-out markers, 2,079 lie between two signal nets and
+none touches a supply rail, 1,638 lie inside a cell and 477 within two sites of a cell edge, and they
+sit on the middle tracks of the row (tracks 2 to 5 of 7), spread over the core (at most 81 in a 20 um
+square). They follow a few masters:
+
+.. list-table:: Violations after the second iteration by the cell under them
+   :header-rows: 1
+
+   * - cell
+     - violations
+     - instances
+     - per instance
+   * - AO221x1
+     - 1,316
+     - 2,255
+     - 0.58
+   * - AO33x2
+     - 33
+     - 65
+     - 0.51
+   * - OA33x2
+     - 31
+     - 162
+     - 0.19
+   * - AO222x2
+     - 90
+     - 520
+     - 0.17
+   * - AO32x1
+     - 367
+     - 2,420
+     - 0.15
+   * - OA222x2
+     - 91
+     - 624
+     - 0.15
+   * - SDFHx1
+     - 907
+     - 15,978
+     - 0.057
+   * - OA211x2
+     - 212
+     - 3,781
+     - 0.056
+   * - AO21x1
+     - 264
+     - 11,024
+     - 0.024
+   * - BUFx2
+     - 87
+     - 15,497
+     - 0.006
+
+The six complex AND-OR and OR-AND masters at the top, 6,046 cells or 6.5% of the placed cells,
+carry 1,928 of the 4,136 markers that lie on a cell, and AO221x1 alone 987 of the M2 end-of-line
+keep-out group. Their input pins stand on adjacent M1 columns, and the router's M2 access stubs to
+them meet tip to tip on the same track, which the M2 end-of-line keep-out (31 nm) forbids. The cause
+is pin access of those masters, not the density of the placement. The fix is in cell selection: the
+six masters (every drive) join the flow's don't-use list, so that synthesis and repair map their
+functions to other cells (commit after ``7ea01ef``, run 17). The scan flops' markers (907, most of
+them Recheck on M2 and M3) remain.
