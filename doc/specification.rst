@@ -1193,11 +1193,13 @@ planned ceiling of 116,000 cells (twice the estimate) still holds the measured c
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``21cc135``. The clock trees, global routing and the sign-off runs on that
-RTL called for no further change: the constraints by mode, not the logic, closed the timing after the
-tree. The 52% utilization of the first synthesis set the die at 313.2 um x 156.6 um, or
-49,047 um\ :sup:`2`. A later change to the RTL needs a reason from a report, a review or a failing
-test.
+The RTL was frozen at commit ``21cc135`` for release 1.0. The clock trees, global routing and the
+sign-off runs on that RTL called for no further change: the constraints by mode, not the logic, closed
+the timing after the tree. The 52% utilization of the first synthesis set the die at 313.2 um x 156.6
+um, or 49,047 um\ :sup:`2`. A later change to the RTL needs a reason from a report, a review or a
+failing test. Release 1.1 added the application-tag escape (Error handling), and release 1.2 adds the
+clock gates of 25 idle register banks (commit ``894cb7f``), whose reason is the power report's
+flip-flop line (Logic power).
 
 
 Logic power
@@ -1212,6 +1214,36 @@ is at most 47.0 mW at a sector period of at most 775 cycles and a power window o
 by unit, and each power change of release 1.2 names the line that it acts on.
 
 .. include:: power_1.1.rst
+
+Power changes of release 1.2
+----------------------------
+
+Each change names the line of the tables above that it acts on. The figures after each change are
+measured on release 1.2's final layout by the same power run, and are not yet available.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - change
+     - line
+     - figure
+   * - clock gates on 25 banks whose enable is low most of the workload (98 gates, commit ``894cb7f``)
+     - flip-flops, the ungated idle banks
+     - their flops drew about 6.3 mW in release 1.1; a closed gate leaves about 0.11 uW of a flop's
+       1.2 uW; the enables' multiplexers leave the netlist (1,068 um\ :sup:`2`)
+   * - gates cloned to the leaves, gated nets without a tree, SLVT trunk
+     - clock tree (7.92 mW, 2,025 cells)
+     - 507 clock-tree cells at the clock-tree stage against 2,736 with release 1.1's settings on the
+       same placement (run 16), besides the 633 gates and clones
+   * - ring placed as a loop
+     - combinational, ring stages (22.5 mW, 8.2 mW of it in buffers)
+     - the placed wirelength is 10% longer than release 1.0's (run 16), so no saving is expected
+       from wire length yet
+
+Tried and dropped: a gate on the parser's output register, which loads in nearly every cycle, and on
+groups of 19 flops or fewer, which would not pay for their gate. The ring's stage, key and tweak
+registers change in every cycle of the workload and are not gated.
 
 
 Verification
