@@ -9,13 +9,14 @@ ORFS_LOGS = $(ORFS_WORK)/logs/asap7/aitne_xts/base
 ORFS_VARS = $(ORFS_WORK)/objects/asap7/aitne_xts/base/vars.tcl
 
 # The platform sets DONT_USE_CELLS itself, so only make's command line can
-# add DFFHQx4, which has no scan twin. AO221, AO222, AO32, AO33, OA222 and
-# OA33 are left out because their pins cannot be reached cleanly on M2: after
-# the first optimization iteration of run 16's detailed routing, the 6,046
-# such cells (6.5% of the cells) carried 1,928 of the 4,136 violations,
-# AO221x1 alone 0.58 each against 0.024 for AO21x1.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
-  AO221x*_ASAP7* AO222x*_ASAP7* AO32x*_ASAP7* AO33x*_ASAP7* OA222x*_ASAP7* OA33x*_ASAP7*
+# add DFFHQx4, which has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# AO221, AO222, AO32, AO33, OA222 and OA33 cannot be reached cleanly on M2
+# (run 16): DONT_USE="$(DONT_USE) $(PIN_ACCESS_DONT_USE)" leaves them out.
+# The synthesis key does not include DONT_USE, so give such a run an OUT of
+# its own.
+PIN_ACCESS_DONT_USE = AO221x*_ASAP7* AO222x*_ASAP7* AO32x*_ASAP7* AO33x*_ASAP7* OA222x*_ASAP7* OA33x*_ASAP7*
 
 # Yosys's abc hangs with a long TMPDIR when TERM is unset.
 ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -71,7 +72,7 @@ check-macros: platform
 # synthesis by ORFS
 synth: platform
 	@mkdir -p $(OUT)
-	@key=$$( { cat build/platform/asap7.key $(SYNTH_SOURCES) flow/config.mk constraints/func.sdc; echo "$(SYNTH_SOURCES) $(DONT_USE)"; } | sha256sum | cut -d' ' -f1 ); \
+	@key=$$( { cat build/platform/asap7.key $(SYNTH_SOURCES) flow/config.mk constraints/func.sdc; echo "$(SYNTH_SOURCES)"; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(OUT)/synth.odb ] && [ "$$(cat $(OUT)/synth.key 2>/dev/null)" = "$$key" ]; then \
 	  echo "synth: inputs unchanged"; \
 	else \

@@ -208,6 +208,16 @@ carry 1,928 of the 4,136 markers that lie on a cell, and AO221x1 alone 987 of th
 keep-out group. Their input pins stand on adjacent M1 columns, and the router's M2 access stubs to
 them meet tip to tip on the same track, which the M2 end-of-line keep-out (31 nm) forbids. The cause
 is pin access of those masters, not the density of the placement. The fix is in cell selection: the
-six masters (every drive) join the flow's don't-use list, so that synthesis and repair map their
-functions to other cells (commit after ``7ea01ef``, run 17). The scan flops' markers (907, most of
+six masters (every drive) are left out of synthesis and repair (``PIN_ACCESS_DONT_USE`` in the
+Makefile), so that their functions map to other cells. That trial is run 17, on a build folder of its
+own; the default flow keeps run 16's list until it is judged. The scan flops' markers (907, most of
 them Recheck on M2 and M3) remain.
+
+Detailed routing then converged in nine iterations, 43 min 57 s by the router's clock on 10 threads
+(release 1.0: 2 h 41 min, 10 iterations), with a peak of 39.8 GB::
+
+   [INFO DRT-0199]   Number of violations = 3165.
+   [INFO DRT-0199]   Number of violations = 70.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 06:41:48, elapsed time = 00:43:57, memory = 34972.50 (MB), peak = 39798.07 (MB)
