@@ -9,7 +9,8 @@ import re
 import textwrap
 from collections import defaultdict
 
-RUN = "build/so_power11"
+RUN = os.environ.get("POWER_RUN", "build/so_power11")
+LAYOUT = os.environ.get("POWER_LAYOUT", "release 1.1's final layout")
 TOLERANCE_MW = 0.1
 TOP_BANKS = 40
 SRAM_CONFIGURED_MW = 3.0
@@ -440,7 +441,7 @@ def write_rst(path, tables, figures, macro, physical, hertz):
     intro = (
         "Aitne-XTS encrypts host sectors with XTS-AES-256 in a ring of five round stages, beside "
         f"{macro[0]} SRAM macros. Its logic is every cell but the macros. This page splits the logic power "
-        "by kind of cell, by register bank and by unit. The figures come from release 1.1's final layout and from the "
+        f"by kind of cell, by register bank and by unit. The figures come from {LAYOUT} and from the "
         "sign-off power check over the workload test, from 0 ns to "
         f"{figures['workload_ns']:,.1f} ns at TT, in which the logic draws {logic:.2f} mW of the block's "
         f"{figures['power_mw']:.2f} mW. ``scripts/power_doc`` makes the page with "
