@@ -221,3 +221,98 @@ Detailed routing then converged in nine iterations, 43 min 57 s by the router's 
    ...
    [INFO DRT-0199]   Number of violations = 0.
    [INFO DRT-0267] cpu time = 06:41:48, elapsed time = 00:43:57, memory = 34972.50 (MB), peak = 39798.07 (MB)
+
+ECO stage, views and own checks
+-------------------------------
+
+The ECO stage (extraction, then flavor swaps of data cells only) took setup at SS from -4.0 to +0.8
+ps with 19 cells one flavor faster and hold at FF from +1.7 to +2.5 ps with 30 slower. Four hold
+path ends under its 5 ps margin had no slower flavor left. No clock-tree cell changed. ``make views``
+wrote the views in ``build/views``. The LEF is equal to release 1.1's committed one, so no pin moved.
+
+.. list-table:: Own checks of the final layout (``build/flow``)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock tree (``make check-clock-tree``, extracted)
+     - 4 of 4 pass. clk_core 241.7 to 306.5 ps at SS (skew 64.8 ps), 171.9 to 225.5 ps at FF (53.6
+       ps); clk_media 89.9 to 99.8 ps (9.9 ps) and 56.4 to 62.3 ps (5.9 ps)
+   * - floorplan (final)
+     - 15 pass, utilization open (49.80% at floorplan, 55.31% final); SLVT 6.1% of 105,356 cells;
+       ring loop and spare cells pass
+   * - scan shift
+     - 17 of 17, every one of 16,047 scan flops on a chain
+   * - four-state reset
+     - 14 of 14
+
+On release 1.1's final layout the same clock-tree check fails, as it must with the new targets:
+clk_core skew 76.0 ps at FF (and 428.8 ps of insertion at SS).
+
+Sign-off of the candidate
+-------------------------
+
+``signoff run signoff/aitne_xts.toml -j 12 --out build/so_r16`` on commit ``8fb476b`` with run 16's
+layout, not recorded::
+
+   FAIL  slack        41 of 42 items passed, 611 s
+           fail setup/func/SS: -0.003587 ns (at least 0), ingress_data[0] to u_parser.ready_q$_SDFF_PN0_/D; 1 of 33840 endpoints miss, by 0.003587 ns in all
+   FAIL  ir           1 of 2 items passed, 853 s
+           fail drop/VDD: 3.0727 % (at most 3), 21.5 mV at clkroot_core (102.384, 1.35)
+   FAIL  clocks       14 of 16 items passed, 998 s
+           fail slew/func/TT: 79.753 ps (at most 60), u_fifo.gen_entry[6].storage[69]$_DFF_P_/CLK; 136 of 16051 pins over
+   PASS  goals        6 of 6 items passed, 0 s
+   figures: ... power_mw=134.47 ... setup_slack_ns=-0.003587 hold_slack_ns=0.005126 ... logic_power_mw=46.909
+   SIGNOFF FAIL aitne_xts (not signed off): 26 passed; failed: ir, slack, clocks, rebuilt, record
+
+``rebuilt`` fails because ``views/`` still holds release 1.1's views (the LEF matches), and ``record``
+because the figures are a new layout's. Every other check passes: lock, size, structure, design,
+bench, crossings, coverage, equiv, placement, lvs, grid, macros, electrical, parasitics, corners,
+gatesim, power, mutants, drc, rtl, constrained, exceptions, sdc, routing, goals and faults.
+
+.. list-table:: Logic power at the workload, mW (sign-off power check, whole workload test)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - run 16
+   * - logic (power less macros), goal at most 47.0
+     - 52.57
+     - 46.91
+   * - clock group (tree and gates)
+     - 7.92
+     - 7.20
+   * - flip-flops
+     - 17.40
+     - 11.46
+   * - combinational
+     - 27.25
+     - 28.25
+   * - macros
+     - 87.72
+     - 87.56
+   * - workload_ns, goal at least 11,900
+     - 12,591.5
+     - met (goals pass)
+   * - sector period, goal at most 775 cycles
+     - 772
+     - 772
+
+The clock gates took the flip-flops down by 5.94 mW and the tree with its gates by 0.72 mW (512
+tree cells and 633 gates, against 2,025 tree cells and 96 gates). The combinational logic rose by
+1.00 mW: 11,605 hold buffers against 8,482, and the longer wires of this placement. The goal is met by
+0.09 mW. The tables by kind, bank and unit are in the specification (Logic power).
+
+The three misses have their causes in the layout:
+
+- The IR drop peaks at the root buffer, a BUFx24 at the foot of the K4 pair's channel on the south
+  edge, 27 um below the nearest VDD feed point. The next run puts it higher in the channel, beside the
+  feed row.
+- The 136 clock pins over 60 ps of slew at TT are on gate clones that drive 20 FIFO storage flops
+  spread over the FIFO's width. Clusters split by count alone can be wide; the next run splits them
+  by diameter too.
+- Setup misses by 3.6 ps at one ingress input path that the ECO stage's own extraction read as met
+  (+0.8 ps). The ECO stage needs a setup margin.
+
+Hold at FF is 5.1 ps by sign-off (the goal of at least 5 ps is met at every corner), with 11,605
+hold buffers (release 1.0: 8,482) and 30 hold swaps in the ECO stage (release 1.1: 14).
