@@ -19,7 +19,8 @@ foreach iterm [$port_net getITerms] {
 [$root findITerm Y] connect $core_net
 
 # The pin lies under a key macro, so the buffer stands in the nearest macro
-# pair's channel, on the site grid of its bottom row, and is fixed there.
+# pair's channel, four sites into its bottom row clear of the end cap, and is
+# fixed there.
 set pin_x [[[$block findBTerm clk_core] getBBox] xMin]
 set channel_x ""
 foreach inst [$block getInsts] {
@@ -41,8 +42,9 @@ foreach row [$block getRows] {
 if {$channel_row eq ""} {
   error "cts: no row in the key-store channel beside the clk_core pin"
 }
+lassign [$channel_row getOrigin] row_x row_y
 $root setOrient [$channel_row getOrient]
-$root setLocation {*}[$channel_row getOrigin]
+$root setLocation [expr {$row_x + 4 * [[$channel_row getSite] getWidth]}] $row_y
 $root setPlacementStatus FIRM
 
 # clock sinks
@@ -303,6 +305,61 @@ set_propagated_clock [all_clocks]
 
 # The SDC's port loads count only once parasitics are estimated again.
 estimate_parasitics -placement
+
+# Early leaves. A leaf driver (a gate clone or a leaf buffer) whose clock pins
+# all arrive more than early_limit before the latest clk_core pin gets a
+# BUFx4 ahead of its clock input, twice at most. In the first tree one clone
+# of the staging buffer's queue1 gate reached its 20 flops 15 ps before any
+# other leaf, and set the skew.
+set early_limit 60e-12
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set delayed 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  set latest 0
+  set earliest {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
+    set time [dict get $corners slow]
+    set latest [expr {max($latest, $time)}]
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![dict exists $earliest $inst] || $time < [dict get $earliest $inst]} {
+      dict set earliest $inst $time
+    }
+  }
+  set count 0
+  dict for {inst time} $earliest {
+    if {$latest - $time <= $early_limit} {
+      continue
+    }
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    set name "clkdelay_$delayed"
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s ahead of %s, whose pins arrive %.1f ps before the latest" $name [$inst getName] \
+      [expr {($latest - $time) * 1e12}]]
+    incr delayed
+    incr count
+  }
+  if {$count == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $delayed delay buffers at early leaves"
 
 # setup at the slow corner
 repair_timing -setup -skip_last_gasp -repair_tns 100

@@ -293,7 +293,10 @@ gatesim, power, mutants, drc, rtl, constrained, exceptions, sdc, routing, goals 
      - 87.56
    * - workload_ns, goal at least 11,900
      - 12,591.5
-     - met (goals pass)
+     - 12,591.5
+   * - workload_energy_nj
+     - 1,766.5
+     - 1,693.1
    * - sector period, goal at most 775 cycles
      - 772
      - 772
@@ -314,5 +317,7 @@ The three misses have their causes in the layout:
 - Setup misses by 3.6 ps at one ingress input path that the ECO stage's own extraction read as met
   (+0.8 ps). The ECO stage needs a setup margin.
 
-Hold at FF is 5.1 ps by sign-off (the goal of at least 5 ps is met at every corner), with 11,605
-hold buffers (release 1.0: 8,482) and 30 hold swaps in the ECO stage (release 1.1: 14).
+Sign-off's slack in func mode is -3.6 / +100 / +146 ps for setup and +19 / +13 / +5.1 ps for hold at
+SS / TT / FF (shift mode: setup +601 / +730 / +800 ps, hold the same as func), so hold is at least 5
+ps at every corner. The layout has 11,605 hold buffers (release 1.1: 8,482) and the ECO stage made 30
+hold swaps (release 1.1: 14).
