@@ -131,3 +131,21 @@ database.
      - 0
      - 0 router markers, 0 judged DRC markers
      - base 27,425; ECO: 10 cells added, 14 resized, 28 nets rerouted
+   * - 15 release 1.1's power over the whole workload; clock gates on 25 idle banks (release 1.2 RTL)
+     - power run on release 1.1's layout; RTL sign-off of function (lock, design, bench, coverage,
+       mutants, faults pass); synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 23,681 chip area at synthesis (macros included)
+   * - 16 release 1.2 candidate: loop placement, spare cells, leaf clock gates
+     - final layout, GDS, views, ``signoff run`` (``SIGNOFF FAIL``: slack, IR, clock-pin slew;
+       logic power 46.91 mW)
+     - -3.6 (sign-off, func, SS); shift mode +601
+     - -0.004
+     - +5.1 (FF)
+     - 0
+     - 0 router markers (44 min, 34,488 at the first iteration), 0 judged DRC markers
+     - 26,370 (clock tree)
