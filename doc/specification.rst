@@ -1218,8 +1218,10 @@ by unit, and each power change of release 1.2 names the line that it acts on.
 Power changes of release 1.2
 ----------------------------
 
-Each change names the line of the tables above that it acts on. The figures after each change are
-measured on release 1.2's final layout by the same power run, and are not yet available.
+Each change names the line of the tables above that it acts on. The figures come from the same power
+run on release 1.2's candidate layout of run 16 (not signed off), in which the logic draws 46.91 mW:
+clock group 7.20 mW (release 1.1: 7.92), flip-flops 11.46 mW (17.40) and combinational cells 28.25 mW
+(27.25).
 
 .. list-table::
    :header-rows: 1
@@ -1230,16 +1232,20 @@ measured on release 1.2's final layout by the same power run, and are not yet av
      - figure
    * - clock gates on 25 banks whose enable is low most of the workload (98 gates, commit ``894cb7f``)
      - flip-flops, the ungated idle banks
-     - their flops drew about 6.3 mW in release 1.1; a closed gate leaves about 0.11 uW of a flop's
-       1.2 uW; the enables' multiplexers leave the netlist (1,068 um\ :sup:`2`)
+     - flip-flops from 17.40 to 11.46 mW (-5.94 mW); the enables' multiplexers leave the netlist
+       (1,068 um\ :sup:`2`)
    * - gates cloned to the leaves, gated nets without a tree, SLVT trunk
      - clock tree (7.92 mW, 2,025 cells)
-     - 507 clock-tree cells at the clock-tree stage against 2,736 with release 1.1's settings on the
-       same placement (run 16), besides the 633 gates and clones
+     - clock group from 7.92 to 7.20 mW (-0.72 mW): 512 tree cells (6.40 mW) and 633 gates and clones
+       (0.80 mW), against 2,025 tree cells and 96 gates
    * - ring placed as a loop
      - combinational, ring stages (22.5 mW, 8.2 mW of it in buffers)
-     - the placed wirelength is 10% longer than release 1.0's (run 16), so no saving is expected
-       from wire length yet
+     - combinational cells from 27.25 to 28.25 mW (+1.00 mW): the placed wirelength is 10% longer
+       than release 1.0's, and the layout has 11,605 hold buffers against 8,482
+
+The tables of the candidate by kind, bank and unit follow.
+
+.. include:: power_1.2.rst
 
 Tried and dropped: a gate on the parser's output register, which loads in nearly every cycle, and on
 groups of 19 flops or fewer, which would not pay for their gate. The ring's stage, key and tweak
