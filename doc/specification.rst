@@ -1243,13 +1243,13 @@ clock group 7.20 mW (release 1.1: 7.92), flip-flops 11.46 mW (17.40) and combina
      - combinational cells from 27.25 to 28.25 mW (+1.00 mW): the placed wirelength is 10% longer
        than release 1.0's, and the layout has 11,605 hold buffers against 8,482
 
-The tables of the candidate by kind, bank and unit follow.
-
-.. include:: power_1.2.rst
-
 Tried and dropped: a gate on the parser's output register, which loads in nearly every cycle, and on
 groups of 19 flops or fewer, which would not pay for their gate. The ring's stage, key and tweak
 registers change in every cycle of the workload and are not gated.
+
+The tables of the candidate by kind, bank and unit follow.
+
+.. include:: power_1.2.rst
 
 
 Verification
