@@ -13,8 +13,7 @@ the memory release that no longer ships the 256x128 SRAM.
 
 The final routed layout of release 1.1 (run 14, `runs/14_escape_eco.rst`): cells in green, SRAM
 macros in pale green, signal wires on M2 (red) to M4 (blue) and above. The empty north-east corner is
-the fuse-bank keep-out. Release 1.2's placement by unit is below (run 16, `make units-picture`); it
-has no routed layout yet.
+the fuse-bank keep-out. Release 1.2's placement by unit is below (run 16, `make units-picture`).
 
 ![release 1.2 placement by unit](doc/images/units.png)
 
@@ -30,29 +29,36 @@ are the locked limits with three more: logic power (`power_mw - macro_power_mw`)
 the whole workload test, a sector period of at most 775 cycles and a power window of at least
 11,900 ns.
 
-State of release 1.2 at this commit (runs 15 and 16, `runs/15_power_baseline.rst`,
-`runs/16_loop_placement.rst`):
+State of release 1.2 at this commit: a candidate layout (run 16, `runs/16_loop_placement.rst`, flow
+of `8fb476b` on the RTL of `894cb7f`), signed off but for three misses. Power baseline and RTL
+change: run 15 (`runs/15_power_baseline.rst`).
 
 | item | state |
 |---|---|
-| release 1.1 under the new power run (`signoff run --only power` on its layout) | logic 52.57 mW (power 140.29, macros 87.72), 12,591.5 ns, 1,766.5 nJ; 5.57 mW over the goal |
-| power table by kind, bank and unit (specification, Logic power; `scripts/power_doc`) | made from release 1.1's run; reconciles with the sign-off's split within 0.001 mW |
-| clock gates on 25 idle register banks (commit `894cb7f`) | 98 gates added; lock, design, bench, coverage, mutants and faults pass (sector period 772 cycles, resume latency 5); about 6 mW of flop power expected, not measured on a layout |
-| loop placement (K0 K4 K1 K3 K2, registers held above their pairs) | ring links 41.9 to 84.7 um, stages 22.0 to 23.1 um from their channels (at most 90 and 40) |
-| clk_media registers | held in a 16 um region at the egress pins, 175 of 175 inside the media area |
-| spare cells | 1,079 cells in 83 clusters (166 SDFH flops on the chains); equiv, structure and rtl pass on the placement |
-| clock tree as built (placement estimate, SS) | clk_core 257.7 to 315.0 ps (skew 57.3 ps), FF skew 46.6 ps, against 320 ps and 70 ps |
-| global routing | no overflow; setup -10.2 ps on 3 status outputs, hold +7.7 ps at FF |
+| `signoff run` on the candidate (`build/so_r16`, not recorded) | `SIGNOFF FAIL`, 26 checks passed; failed: slack, ir, clocks, and rebuilt and record because `views/` and `runs/signoff.csv` are still release 1.1's |
+| logic power (`power_mw - macro_power_mw`), goal at most 47.0 mW | 46.91 mW (release 1.1: 52.57): clock group 7.20 (7.92), flip-flops 11.46 (17.40), combinational 28.25 (27.25) |
+| sector period, goal at most 775 cycles; power window, goal at least 11,900 ns | 772 cycles; 12,591.5 ns (the whole workload test) |
+| setup, func, SS / TT / FF | -3.6 / +100 / +146 ps: one ingress input path misses (open) |
+| hold, SS / TT / FF, both modes (goal of the plan: at least 5 ps) | +19 / +13 / +5.1 ps; 11,605 hold buffers (release 1.1: 8,482), 30 hold swaps |
+| static IR drop, VDD / VSS | 3.07% VDD at the clock root buffer beside the clk_core pin (limit 3%, open) |
+| clock-pin slew at TT | 79.8 ps, 136 of 16,051 pins over 60 ps, at gate clones that drive wide clusters (open) |
+| clock tree on the routed layout, own check (targets 320 ps, 70 ps) | clk_core 241.7 to 306.5 ps at SS, skew 64.8 ps (FF 53.6 ps); clk_media 99.8 ps, 9.9 ps; no tree cell swapped after routing |
+| ring as a loop (K0 K4 K1 K3 K2) | links 41.9 to 84.7 um, stages 22.0 to 23.1 um from their channels (at most 90 and 40) |
+| clk_media registers | held in a 16 um region at the egress pins; 175 of 175 inside the media area |
+| spare cells | 1,079 cells in 83 clusters, 166 SDFH flops on the chains; equiv, structure, rtl pass |
+| detailed routing | 0 violations after nine iterations in 44 min on 10 threads (release 1.0: 2 h 41 min); 34,488 at the first iteration, over the target of 10,000 (open) |
+| cause of the M2 end-of-line group | pin access of six AND-OR/OR-AND masters (AO221x1: 0.58 markers a cell after the second iteration); tried in run 17 with those masters left out |
+| own checks of the candidate | clock tree 4 of 4, scan shift 17 of 17, reset 14 of 14, floorplan 15 with the utilization open |
+| LEF pins against release 1.1 | the rebuilt LEF equals `views/aitne_xts.lef` of release 1.1 |
 | utilization at floorplan | 49.80%, outside 52% within 0.5 points; listed in `signoff/pending` (the outline stays) |
 | releases 1.0 and 1.1 rebuilt through synthesis (`make release-1.0`, `make release-1.1`) | both give one netlist (SHA-256 equal with the source paths made relative) |
-| detailed routing, ECO, views, `signoff run --record` and `--release` on release 1.2 | not run to the end at this commit |
 
-What is open for release 1.2: the whole sign-off of its layout; the measured logic power; the clock
-tree on the routed layout; the first-iteration violations of detailed routing and the cause of the M2
-end-of-line group (review row L3); hold figures against release 1.0's; the starting utilization; the
-integration notes and views for release 1.2. One control mutant survives the locked testbench
-(key slot 21's generation gate stuck open); the extra bench `tests/resume_slot_tb.sv` catches it,
-but an extra bench does not count at a release. The DRC deck samples 103 of 512 windows.
+What is open for release 1.2: the three sign-off misses above, the first-iteration violations of
+detailed routing, the utilization, `signoff run --record` and `--release` on a layout that passes,
+`make signoff` from a clean checkout, the release record, views and integration notes. One control
+mutant survives the locked testbench (key slot 21's generation gate stuck open); the extra bench
+`tests/resume_slot_tb.sv` catches it, but an extra bench does not count at a release. The DRC deck
+samples 103 of 512 windows.
 
 Release 1.1's figures, from run 14's `signoff run --record` on commit `09f4239` (figures committed
 at `a78a177`) and the own checks on the same layout. Where release 1.0 (run 13, `runs/release_1.0.rst`)
