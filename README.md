@@ -13,7 +13,12 @@ the memory release that no longer ships the 256x128 SRAM.
 
 The final routed layout of release 1.1 (run 14, `runs/14_escape_eco.rst`): cells in green, SRAM
 macros in pale green, signal wires on M2 (red) to M4 (blue) and above. The empty north-east corner is
-the fuse-bank keep-out. Release 1.2's placement by unit is below (run 16, `make units-picture`).
+the fuse-bank keep-out. Release 1.2's candidate layout (run 16, `make picture
+PICTURE=doc/images/layout_run16.png`, not signed off) and its placement by unit (`make
+units-picture`) are below: the key row in the order K0 K4 K1 K3 K2 along the south edge, the staging
+macros along the north edge, and the ring's links between its columns on M4.
+
+![release 1.2 candidate, run 16](doc/images/layout_run16.png)
 
 ![release 1.2 placement by unit](doc/images/units.png)
 
