@@ -180,9 +180,12 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
-# setup: every cell of a failing path one flavor faster, for a few rounds
+# Setup: every cell of a path under the margin one flavor faster, for a few
+# rounds. Run 16's sign-off read one ingress path 3.6 ps short where this
+# stage's own extraction read it 0.8 ps long, so setup keeps 5 ps in hand.
+set setup_margin 5e-12
 for {set round 1} {$round <= 6} {incr round} {
-  set paths [failing_paths max 1000]
+  set paths [failing_paths max 1000 $setup_margin]
   if {[llength $paths] == 0} {
     break
   }
