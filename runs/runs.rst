@@ -149,3 +149,11 @@ database.
      - 0
      - 0 router markers (44 min, 34,488 at the first iteration), 0 judged DRC markers
      - 26,370 (clock tree)
+   * - 17 trial: the six hard-to-reach AND-OR/OR-AND masters left out
+     - first iteration of detailed routing
+     - +1.5 (global route)
+     - 0
+     - +7.7 (global route, FF)
+     - 0
+     - 26,805 at the first iteration (run 16: 34,488)
+     - not kept
