@@ -754,7 +754,12 @@ clock-pin slew is judged by the sign-off's own clock check.
 Routing and ECO
 ---------------
 
-Signals are routed on M2 to M7 and clocks on M4 to M7. Global routing leaves 45% of the M2 tracks and
+Signals are routed on M2 to M7 and clocks on M4 to M7. The largest group of the router's first
+iteration, M2 end-of-line keep-out, comes from the pin access of six AND-OR and OR-AND masters (AO221,
+AO222, AO32, AO33, OA222, OA33), whose input pins stand on adjacent M1 columns so that the router's M2
+stubs to them meet tip to tip. After run 16's second iteration AO221x1 carried 0.58 markers a cell and
+AO21x1 0.024. Left out of synthesis and repair (``PIN_ACCESS_DONT_USE``, run 17), they took the first
+iteration from 34,488 to 26,805 violations, which is still over the target of 10,000. Global routing leaves 45% of the M2 tracks and
 35% of the M3 tracks to the detailed router, and a quarter on M4 to M7. In run 11, with a quarter on
 every layer, global routing used M2 and M3 to about half and M5 to M7 to 2% to 13%, and 38,000 of the
 47,363 violations of the router's first iteration lay on M2 and M3, where the cell pins are reached.
