@@ -58,6 +58,9 @@ change: run 15 (`runs/15_power_baseline.rst`).
 | utilization at floorplan | 49.80%, outside 52% within 0.5 points; listed in `signoff/pending` (the outline stays) |
 | releases 1.0 and 1.1 rebuilt through synthesis (`make release-1.0`, `make release-1.1`) | both give one netlist (SHA-256 equal with the source paths made relative) |
 
+CI (`bash .ci/run`) passed on a clean clone of `30c68c3` with an empty HOME in 25.9 min (5 steps);
+later commits change the ECO stage, the records and the documents.
+
 What is open for release 1.2: the three sign-off misses above, the first-iteration violations of
 detailed routing, the utilization, `signoff run --record` and `--release` on a layout that passes,
 `make signoff` from a clean checkout, the release record, views and integration notes. One control
