@@ -321,3 +321,11 @@ Sign-off's slack in func mode is -3.6 / +100 / +146 ps for setup and +19 / +13 /
 SS / TT / FF (shift mode: setup +601 / +730 / +800 ps, hold the same as func), so hold is at least 5
 ps at every corner. The layout has 11,605 hold buffers (release 1.1: 8,482) and the ECO stage made 30
 hold swaps (release 1.1: 14).
+
+The ECO stage was run again with a 5 ps setup margin (commit after ``19ce73e``): it swapped 24 more
+cells and read setup +2.7 ps, but ``signoff run --only slack,power,goals --out build/so_r16b`` still
+reads -3.6 ps on the same path, from ``ingress_data[0]`` through its input buffer, a hold buffer and
+ten logic cells (four of them RVT) to ``u_parser.ready_q``. The input delay counts from the mean
+clock arrival, which the stage and sign-off take from their own extractions, and the stage's last
+setup round found one path end under the margin with no faster flavor on it, not this one. Not
+resolved at this record.
