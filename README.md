@@ -52,7 +52,7 @@ change: run 15 (`runs/15_power_baseline.rst`).
 | clk_media registers | held in a 16 um region at the egress pins; 175 of 175 inside the media area |
 | spare cells | 1,079 cells in 83 clusters, 166 SDFH flops on the chains; equiv, structure, rtl pass |
 | detailed routing | 0 violations after nine iterations in 44 min on 10 threads (release 1.0: 2 h 41 min); 34,488 at the first iteration, over the target of 10,000 (open) |
-| cause of the M2 end-of-line group | pin access of six AND-OR/OR-AND masters (AO221x1: 0.58 markers a cell after the second iteration); run 17 without them: 26,805 at the first iteration, the M2 group from 13,110 to 7,830 (`runs/17_pin_access_trial.rst`), still over 10,000 |
+| cause of the M2 end-of-line group | pin access of six AND-OR/OR-AND masters (AO221x1: 0.58 markers a cell after the second iteration); run 17 without them: 26,805 at the first iteration, the M2 group from 13,110 to 7,830, still over 10,000, and 0 violations in 38 min (`runs/17_pin_access_trial.rst`) |
 | own checks of the candidate | clock tree 4 of 4, scan shift 17 of 17, reset 14 of 14, floorplan 15 with the utilization open |
 | LEF pins against release 1.1 | the rebuilt LEF equals `views/aitne_xts.lef` of release 1.1 |
 | utilization at floorplan | 49.80%, outside 52% within 0.5 points; listed in `signoff/pending` (the outline stays) |
