@@ -10,13 +10,12 @@ ORFS_VARS = $(ORFS_WORK)/objects/asap7/aitne_xts/base/vars.tcl
 
 # The platform sets DONT_USE_CELLS itself, so only make's command line can
 # add DFFHQx4, which has no scan twin.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-
-# AO221, AO222, AO32, AO33, OA222 and OA33 cannot be reached cleanly on M2
-# (run 16): DONT_USE="$(DONT_USE) $(PIN_ACCESS_DONT_USE)" leaves them out.
-# The synthesis key does not include DONT_USE, so give such a run an OUT of
-# its own.
+# AO221, AO222, AO32, AO33, OA222 and OA33 cannot be reached cleanly on M2:
+# their input pins stand on adjacent M1 columns, and in run 16 they carried
+# most of the first routing iteration's M2 end-of-line markers. Run 17 left
+# them out of synthesis and repair. The synthesis key includes this list.
 PIN_ACCESS_DONT_USE = AO221x*_ASAP7* AO222x*_ASAP7* AO32x*_ASAP7* AO33x*_ASAP7* OA222x*_ASAP7* OA33x*_ASAP7*
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* $(PIN_ACCESS_DONT_USE)
 
 # Yosys's abc hangs with a long TMPDIR when TERM is unset.
 ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -72,7 +71,7 @@ check-macros: platform
 # synthesis by ORFS
 synth: platform
 	@mkdir -p $(OUT)
-	@key=$$( { cat build/platform/asap7.key $(SYNTH_SOURCES) flow/config.mk constraints/func.sdc; echo "$(SYNTH_SOURCES)"; } | sha256sum | cut -d' ' -f1 ); \
+	@key=$$( { cat build/platform/asap7.key $(SYNTH_SOURCES) flow/config.mk constraints/func.sdc; echo "$(SYNTH_SOURCES)"; echo "$(DONT_USE)"; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(OUT)/synth.odb ] && [ "$$(cat $(OUT)/synth.key 2>/dev/null)" = "$$key" ]; then \
 	  echo "synth: inputs unchanged"; \
 	else \

@@ -19,8 +19,13 @@ foreach iterm [$port_net getITerms] {
 [$root findITerm Y] connect $core_net
 
 # The pin lies under a key macro, so the buffer stands in the nearest macro
-# pair's channel, four sites into its bottom row clear of the end cap, and is
-# fixed there.
+# pair's channel, four sites into a row clear of the end cap, and is fixed
+# there. In run 16 it stood in the channel's bottom row, at the core's south
+# edge, and sign-off read there the worst static drop on VDD, 3.07% (21.5 mV
+# at the buffer, 18.7 mV one row up), over the 3% limit. The row taken is the
+# one nearest the lowest row of VDD feed points (root_row_y, the bumps' row at
+# y = 28 um), where run 16's drop map read 16.0 mV in that channel.
+set root_row_y [expr {28.0 * [$block getDbUnitsPerMicron]}]
 set pin_x [[[$block findBTerm clk_core] getBBox] xMin]
 set channel_x ""
 foreach inst [$block getInsts] {
@@ -35,7 +40,8 @@ set channel_row ""
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box xMin] >= $channel_x && [$box xMin] < $channel_x + 8000 &&
-      ($channel_row eq "" || [$box yMin] < [[$channel_row getBBox] yMin])} {
+      ($channel_row eq "" ||
+       abs([$box yMin] - $root_row_y) < abs([[$channel_row getBBox] yMin] - $root_row_y))} {
     set channel_row $row
   }
 }
@@ -78,11 +84,20 @@ foreach iterm $sram_pins {
 # register tree by five buffers to match it. Each gate is cloned once for
 # every cluster of at most gate_cluster_size of its registers, and each clone
 # drives its cluster from the cluster's centre, in place of a leaf buffer.
+#
+# A cluster is also split while its clock pins' box is wider than
+# gate_cluster_span (half perimeter). In run 16, with the count alone, the
+# FIFO entries' clones drove 20 flops over boxes of 45 to 61 um, and sign-off
+# read up to 79.8 ps of clock-pin slew at TT (limit 60 ps) at 136 pins, all on
+# such clones (up to 96 ps at SS); the widest, the guard's mark gate, spread
+# its 20 flops over 78 um.
 set gate_cluster_size 20
+set gate_cluster_span [expr {30 * [$block getDbUnitsPerMicron]}]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 
 proc split_by_location {iterms size} {
-  if {[llength $iterms] <= $size} {
+  global gate_cluster_span
+  if {[llength $iterms] <= 1} {
     return [list $iterms]
   }
   set points {}
@@ -99,6 +114,9 @@ proc split_by_location {iterms size} {
     set xmax [expr {max($xmax, $x)}]
     set ymin [expr {min($ymin, $y)}]
     set ymax [expr {max($ymax, $y)}]
+  }
+  if {[llength $iterms] <= $size && $xmax - $xmin + $ymax - $ymin <= $gate_cluster_span} {
+    return [list $iterms]
   }
   set axis [expr {$xmax - $xmin >= $ymax - $ymin ? 0 : 1}]
   set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
@@ -310,16 +328,20 @@ estimate_parasitics -placement
 # all arrive more than early_limit before the latest clk_core pin gets a
 # BUFx4 ahead of its clock input, twice at most. In the first tree one clone
 # of the staging buffer's queue1 gate reached its 20 flops 15 ps before any
-# other leaf, and set the skew.
+# other leaf, and set the skew. The latest pin is taken as the 99.5th
+# percentile of the arrivals, so that a few late pins do not make the rest of
+# the tree early: in run 17, judged against the single latest pin, 323 leaves
+# counted as early and got a delay buffer, the latest arrival rose to 332 ps,
+# and clock power from run 16's 7.20 to 8.17 mW.
 set early_limit 60e-12
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set delayed 0
 for {set pass 0} {$pass < 2} {incr pass} {
-  set latest 0
+  set times {}
   set earliest {}
   dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
     set time [dict get $corners slow]
-    set latest [expr {max($latest, $time)}]
+    lappend times $time
     set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
     if {$driver eq "NULL"} {
       continue
@@ -329,6 +351,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
       dict set earliest $inst $time
     }
   }
+  set times [lsort -real $times]
+  set latest [lindex $times [expr {int(0.995 * ([llength $times] - 1))}]]
   set count 0
   dict for {inst time} $earliest {
     if {$latest - $time <= $early_limit} {

@@ -18,6 +18,15 @@ foreach corner {slow fast} {
   read_spef -corner $corner $stage_dir/route.spef
 }
 
+# The SDC's port budgets count from a reference clock pin whose arrival is
+# nearest the mean (at_mean_arrival), chosen when the SDC is read. Read before
+# the extraction, as load.tcl does, it chose its pin on unannotated wires: in
+# run 16 this stage read the ingress path to u_parser.ready_q 0.8 ps long and
+# sign-off, which chose its pin on the extraction, 3.6 ps short. The SDC is
+# read again here, so that both choose on the same parasitics.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
 set db [ord::get_db]
 set vt_order {SL L R}
 
@@ -181,8 +190,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Setup: every cell of a path under the margin one flavor faster, for a few
-# rounds. Run 16's sign-off read one ingress path 3.6 ps short where this
-# stage's own extraction read it 0.8 ps long, so setup keeps 5 ps in hand.
+# rounds, with 5 ps in hand.
 set setup_margin 5e-12
 for {set round 1} {$round <= 6} {incr round} {
   set paths [failing_paths max 1000 $setup_margin]

@@ -22,6 +22,9 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_iter_step 10 \
   -congestion_report_file $stage_dir/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# port budgets from a reference pin chosen on these parasitics (flow/eco.tcl)
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 report_clock_slacks grt-before-repair
 
 # electrical repair, then setup and hold, on global-route parasitics; each
