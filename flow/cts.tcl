@@ -90,9 +90,12 @@ foreach iterm $sram_pins {
 # FIFO entries' clones drove 20 flops over boxes of 45 to 61 um, and sign-off
 # read up to 79.8 ps of clock-pin slew at TT (limit 60 ps) at 136 pins, all on
 # such clones (up to 96 ps at SS); the widest, the guard's mark gate, spread
-# its 20 flops over 78 um.
+# its 20 flops over 78 um. On run 16's routed layout clusters of 20 up to
+# 35 um read at most 63 ps at SS and those of 35 to 40 um at most 72 ps (about
+# 60 at TT). A span of 30 um took the clones from 439 to 1,079 and a span of
+# 40 um to 723 (run 18's trials).
 set gate_cluster_size 20
-set gate_cluster_span [expr {30 * [$block getDbUnitsPerMicron]}]
+set gate_cluster_span [expr {40 * [$block getDbUnitsPerMicron]}]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 
 proc split_by_location {iterms size} {
@@ -185,7 +188,12 @@ set_wire_rc -clock -layer M5
 # buffers, BUFx24 at the root and BUFx16f in the trunk, took clk_core's
 # latest arrival from 468 to 413 ps in the placement estimate (LVT BUFx12
 # before), and the gates at the leaves with tight clusters of gates to 337
-# ps. BUFx8 leaves of 20 flops keep the clock-pin slew low.
+# ps. BUFx8 leaves of 20 flops keep the clock-pin slew low. The tree builder
+# counts the clock gates as macro sinks: with the clones split by span (723),
+# leaves of 8 gates over 30 um put the latest gates (the namespace table's and
+# the parser's) at 346 ps; leaves of 4 over 20 um took the latest arrival to
+# 327 ps and the spread from 71 to 62 ps, with no early leaf left (run 18's
+# trials, placement estimate).
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_SL \
   -tree_buf BUFx16f_ASAP7_75t_SL \
@@ -195,8 +203,8 @@ clock_tree_synthesis \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 40 \
   -clk_nets {clk_core_root clk_media} \
-  -macro_clustering_size 8 \
-  -macro_clustering_max_diameter 30 \
+  -macro_clustering_size 4 \
+  -macro_clustering_max_diameter 20 \
   -repair_clock_nets
 
 # The tree builder can leave a cluster of sinks far from its leaf driver: in
@@ -325,18 +333,45 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Early leaves. A leaf driver (a gate clone or a leaf buffer) whose clock pins
-# all arrive more than early_limit before the latest clk_core pin gets a
-# BUFx4 ahead of its clock input, twice at most. In the first tree one clone
-# of the staging buffer's queue1 gate reached its 20 flops 15 ps before any
-# other leaf, and set the skew. The latest pin is taken as the 99.5th
-# percentile of the arrivals, so that a few late pins do not make the rest of
-# the tree early: in run 17, judged against the single latest pin, 323 leaves
-# counted as early and got a delay buffer, the latest arrival rose to 332 ps,
-# and clock power from run 16's 7.20 to 8.17 mW.
+# all arrive more than early_limit before the latest clk_core pin is slowed:
+# first by a weaker drive of its own master (ICGx5 to ICGx1, BUFx12 to BUFx2),
+# one step a pass while its pins' slew stays under early_slew, and only where
+# no weaker step is left by a BUFx4 ahead of its clock input. A delay buffer
+# costs power on every clock edge: in run 17, 323 of them, placed against the
+# single latest pin, took clock power from run 16's 7.20 to 8.17 mW, and run
+# 18's first tree, with the gate clusters split by span, asked for 529. The
+# latest pin is taken as the 99.5th percentile of the arrivals, so that a few
+# late pins do not make the rest of the tree early.
+set ::stuck {}
 set early_limit 60e-12
+set early_slew 70e-12
+set weaker_steps {
+  ICGx5_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx3_ASAP7_75t_SL
+  ICGx3_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx1_ASAP7_75t_SL
+  BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+  BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+}
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+
+proc leaf_slew {inst} {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm Y]
+  }
+  set worst 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set value [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $value)}]
+    }
+  }
+  return [expr {$worst * 1e-12}]
+}
+
 set delayed 0
-for {set pass 0} {$pass < 2} {incr pass} {
+set weakened 0
+for {set pass 0} {$pass < 5} {incr pass} {
   set times {}
   set earliest {}
   dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
@@ -353,9 +388,19 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
   set times [lsort -real $times]
   set latest [lindex $times [expr {int(0.995 * ([llength $times] - 1))}]]
-  set count 0
+  set swapped {}
+  set buffered 0
   dict for {inst time} $earliest {
     if {$latest - $time <= $early_limit} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[dict exists $weaker_steps $master] && ![dict exists $::stuck $inst]} {
+      dict set swapped $inst $master
+      $inst swapMaster [[ord::get_db] findMaster [dict get $weaker_steps $master]]
+      continue
+    }
+    if {$pass < 4 && ![dict exists $::stuck $inst]} {
       continue
     }
     set input [$inst findITerm CLK]
@@ -375,15 +420,30 @@ for {set pass 0} {$pass < 2} {incr pass} {
     puts [format "cts: %s ahead of %s, whose pins arrive %.1f ps before the latest" $name [$inst getName] \
       [expr {($latest - $time) * 1e12}]]
     incr delayed
-    incr count
+    incr buffered
   }
-  if {$count == 0} {
+  estimate_parasitics -placement
+  set kept 0
+  dict for {inst master} $swapped {
+    if {[leaf_slew $inst] > $early_slew} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      dict set ::stuck $inst 1
+    } else {
+      incr kept
+    }
+  }
+  incr weakened $kept
+  puts [format "cts: early leaves pass %d, latest %.1f ps, %d drivers one step weaker, %d kept at their drive, %d delay buffers" \
+    $pass [expr {$latest * 1e12}] $kept [expr {[dict size $swapped] - $kept}] $buffered]
+  if {[dict size $swapped] == 0 && $buffered == 0} {
     break
   }
-  detailed_placement
+  if {$buffered > 0} {
+    detailed_placement
+  }
   estimate_parasitics -placement
 }
-puts "cts: $delayed delay buffers at early leaves"
+puts "cts: $weakened drive steps down and $delayed delay buffers at early leaves"
 
 # setup at the slow corner
 repair_timing -setup -skip_last_gasp -repair_tns 100

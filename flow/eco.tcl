@@ -130,6 +130,108 @@ report_eco eco-before
 # tree cells is not done, and no clock-tree cell or clock gate changes.
 set swaps 0
 
+# Power recovery. A data cell or flip-flop whose every pin keeps at least
+# recovery_slack of setup slack (worst corner, scan_en free) goes one flavor
+# slower (SL to L, L to R): the swap moves no pin, and the slower flavors draw
+# less internal power (the scan flop's clock pin 0.497 against 0.534 fJ a
+# transition at TT at 40 ps of slew, R against L). A flip-flop also needs
+# recovery_hold of hold slack on every pin, since the slower flop needs a
+# longer hold time: on run 16's routed layout, without that condition, hold at
+# FF fell to +4.0 ps on scan hops into FIFO flops swapped to R. Paths that
+# then fall under recovery_margin, for setup, or under hold_margin, for hold
+# (flip-flops only), get their recovered cells back, round by round.
+# Clock-tree cells, clock gates, macros and spare cells (dont-touch) are left
+# alone.
+set recovery_slack 30
+set recovery_hold 8
+set recovery_margin 10e-12
+set hold_margin 5e-12
+
+# the cells that may go one flavor slower, with their present masters
+proc recovery_candidates {} {
+  global recovery_slack recovery_hold
+  set result {}
+  scan_free 1
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {[$inst isBlock] || [$inst isDoNotTouch] || [string match ICG* $master] || [flavor $inst 1] eq ""} {
+      continue
+    }
+    set clock_cell 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clock_cell 1
+      }
+    }
+    if {$clock_cell} {
+      continue
+    }
+    set flop [string match SDF* $master]
+    set worst_setup inf
+    set worst_hold inf
+    foreach pin [get_pins -of_objects $cell] {
+      set value [get_property $pin slack_max]
+      if {[string is double -strict $value] && $value < $worst_setup} {
+        set worst_setup $value
+      }
+      if {$flop} {
+        set value [get_property $pin slack_min]
+        if {[string is double -strict $value] && $value < $worst_hold} {
+          set worst_hold $value
+        }
+      }
+    }
+    if {$worst_setup >= $recovery_slack && $worst_setup < 1e6 && (!$flop || $worst_hold >= $recovery_hold)} {
+      dict set result $inst $master
+    }
+  }
+  scan_free 0
+  return $result
+}
+
+# Two steps: a cell with slack left after the first (SL to L) may take the
+# second (L to R).
+set recovered_total 0
+for {set step 1} {$step <= 2} {incr step} {
+  set recovered [recovery_candidates]
+  dict for {inst master} $recovered {
+    $inst swapMaster [flavor $inst 1]
+  }
+  puts "eco: power recovery step $step, [dict size $recovered] cells one flavor slower"
+  for {set round 1} {$round <= 20} {incr round} {
+    set count 0
+    set setup_paths [failing_paths max 1000 $recovery_margin]
+    foreach insts $setup_paths {
+      foreach inst $insts {
+        if {[dict exists $recovered $inst]} {
+          $inst swapMaster [$db findMaster [dict get $recovered $inst]]
+          dict unset recovered $inst
+          incr count
+        }
+      }
+    }
+    set hold_paths [failing_paths min 1000 $hold_margin]
+    foreach insts $hold_paths {
+      foreach inst $insts {
+        if {[dict exists $recovered $inst] && [string match SDF* [[$inst getMaster] getName]]} {
+          $inst swapMaster [$db findMaster [dict get $recovered $inst]]
+          dict unset recovered $inst
+          incr count
+        }
+      }
+    }
+    puts "eco: power recovery step $step round $round, [llength $setup_paths] setup and [llength $hold_paths] hold endpoints under the margins, $count cells back"
+    if {$count == 0} {
+      break
+    }
+  }
+  puts "eco: power recovery step $step keeps [dict size $recovered] cells one flavor slower"
+  incr recovered_total [dict size $recovered]
+}
+report_clock_slacks eco-recovered
+
 # The drivers of the pins over their slew limit at slow, clock nets left
 # out. Pin names come from the report without the escapes that the database
 # keeps in instance names.
@@ -217,8 +319,8 @@ for {set round 1} {$round <= 6} {incr round} {
 # hold: on each path under the margin, cells one flavor slower, kept only
 # where setup at slow stays met through them. Run 12's sign-off read hold
 # 2.3 ps worse at FF than this stage's own extraction (scan_in[12] to a FIFO
-# flop's SI pin, -1.3 ps against +1.0 ps), so paths under 5 ps are repaired.
-set hold_margin 5e-12
+# flop's SI pin, -1.3 ps against +1.0 ps), so paths under hold_margin (5 ps)
+# are repaired.
 for {set round 1} {$round <= 3} {incr round} {
   set paths [failing_paths min 1000 $hold_margin]
   if {[llength $paths] == 0} {
