@@ -251,6 +251,15 @@ gds: final
 	  cp $(ORFS_RESULTS)/6_final.gds $(OUT)/final.gds && echo $$key > $(OUT)/gds.key; \
 	fi
 
+# content checksums of the large views, which a rebuild reproduces: the
+# netlist as written, the SPEF with its *DATE line cleared, the GDS with its
+# header dates cleared; CONTENT_SUMS=file compares them with a release's
+CONTENT_SUMS ?=
+.PHONY: content-sums
+content-sums:
+	python3 scripts/content_sums $(VIEWS)/aitne_xts.v $(VIEWS)/aitne_xts.spef $(VIEWS)/aitne_xts.gds \
+	  $(if $(CONTENT_SUMS),--check $(CONTENT_SUMS))
+
 # own checks of the final layout: floorplan and
 # layers, scan shift through every chain, known control outputs after
 # reset, clock insertion and skew
