@@ -445,6 +445,89 @@ for {set pass 0} {$pass < 5} {incr pass} {
 }
 puts "cts: $weakened drive steps down and $delayed delay buffers at early leaves"
 
+# Late leaves. A gate clone whose clock pins arrive after late_limit is split
+# in two by location, and both halves take an ICGx5 (its clock pin loads the
+# tree as an ICGx4's does); a late leaf buffer BUFx8 takes a BUFx12. In run
+# 18 the routed tree's latest pins, 320.6 ps at SS against the target of 320,
+# were the status queue's gate clones, whose ICGx4 took 43.5 ps to drive
+# their 20 flops; the routed arrivals came about 7 ps under the placement
+# estimate, so late_limit is 312 ps.
+set late_limit 312e-12
+set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set strong_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set late_split 0
+set late_sized 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  set latest_of {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
+    set time [dict get $corners slow]
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![dict exists $latest_of $inst] || $time > [dict get $latest_of $inst]} {
+      dict set latest_of $inst $time
+    }
+  }
+  set count 0
+  dict for {inst time} $latest_of {
+    if {$time <= $late_limit} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      set sinks {}
+      foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend sinks $iterm
+        }
+      }
+      if {[llength $sinks] >= 2 && $master ne "ICGx5_ASAP7_75t_SL"} {
+        set halves [split_by_location $sinks [expr {([llength $sinks] + 1) / 2}]]
+        set clone [odb::dbInst_create $block $strong_gate "[$inst getName]_late$late_split"]
+        foreach pin {CLK ENA SE} {
+          [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_late$late_split"]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach iterm [lindex $halves 1] {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        foreach half $halves driver [list $inst $clone] {
+          set sum_x 0
+          set sum_y 0
+          foreach iterm $half {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+          }
+          $driver setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
+          $driver setPlacementStatus PLACED
+        }
+        $inst swapMaster $strong_gate
+        puts [format "cts: %s split in two, its pins arriving at %.1f ps" [$inst getName] [expr {$time * 1e12}]]
+        incr late_split
+        incr count
+      }
+    } elseif {$master eq "BUFx8_ASAP7_75t_SL"} {
+      $inst swapMaster $strong_buffer
+      incr late_sized
+      incr count
+    }
+  }
+  puts "cts: late leaves pass $pass, $count leaf drivers split or sized up"
+  if {$count == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $late_split late gate clones split, $late_sized late leaf buffers sized up"
+
 # setup at the slow corner
 repair_timing -setup -skip_last_gasp -repair_tns 100
 
