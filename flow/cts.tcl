@@ -193,7 +193,11 @@ set_wire_rc -clock -layer M5
 # leaves of 8 gates over 30 um put the latest gates (the namespace table's and
 # the parser's) at 346 ps; leaves of 4 over 20 um took the latest arrival to
 # 327 ps and the spread from 71 to 62 ps, with no early leaf left (run 18's
-# trials, placement estimate).
+# trials, placement estimate), but run 18's routed layout then drew 9.25 mW
+# of clock power (run 16: 7.20), 2.0 mW more, in 150 more BUFx8 leaves and
+# 32 more BUFx24 in the gates' tree. Leaves of 6 over 25 um, with the late
+# leaves split, gave 251 to 312 ps and about 7.4 mW by the cell count of that
+# tree (run 18's trial Q).
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_SL \
   -tree_buf BUFx16f_ASAP7_75t_SL \
@@ -203,8 +207,8 @@ clock_tree_synthesis \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 40 \
   -clk_nets {clk_core_root clk_media} \
-  -macro_clustering_size 4 \
-  -macro_clustering_max_diameter 20 \
+  -macro_clustering_size 6 \
+  -macro_clustering_max_diameter 25 \
   -repair_clock_nets
 
 # The tree builder can leave a cluster of sinks far from its leaf driver: in
