@@ -200,8 +200,12 @@ limits. Rows marked open are not yet closed by a signed-off layout of release 1.
      - Detailed routing takes 2 h 45 min from 37,185 violations at its first iteration, of which M2
        end-of-line (14,475) is the largest group.
      - minor, open
-     - Release 1.2 has a new placement, but its detailed routing has not run to the end.
-     - run 16 record (detailed routing)
+     - Release 1.2's detailed routing runs to 0 violations in 44 min (run 16), 38 min (run 17) and
+       35.5 min (run 18) on 10 threads. Its first iteration has 34,488, 26,805 and 27,058 violations,
+       over the target of 10,000: the six AND-OR/OR-AND masters that carried most of the M2
+       end-of-line group are left out (run 17); the rest of that group lies on OA211x2, AO21x1 and
+       OA22x2, and most Recheck markers on the scan flops.
+     - run 16, 17 and 18 records (detailed routing)
    * - L4
      - The base layers of release 1.0 hold no spare cells, so no metal-only ECO is possible on its
        layout.

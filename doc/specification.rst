@@ -667,18 +667,31 @@ Clock trees
 
 Each clock has its own tree from its pin: clk_core from the south edge across the core, clk_media in
 the east beside the egress FIFO. The clk_core pin lies under the K4 pair's west macro, so a BUFx24
-root buffer is fixed in that pair's channel beside the pin. The SDC drives the clock port from a
-BUFx4, which took 85 ps over the 140 um of wire to the tree's root buffers at the core's centre when
-it drove that wire itself. Clock wires are estimated on M5 (19 ohm/um). The trunk is SLVT, BUFx24 at
-the root and BUFx16f in the trunk, with BUFx8 leaf buffers driving up to 20 flops.
+root buffer is fixed in that pair's channel, in the row nearest the lowest row of VDD feed points
+(y = 28 um): in the channel's bottom row, beside the pin, it had the worst static drop of the core
+(run 16: 3.07% against the limit of 3%). The SDC drives the clock port from a BUFx4, which took 85 ps
+over the 140 um of wire to the tree's root buffers at the core's centre when it drove that wire
+itself. Clock wires are estimated on M5 (19 ohm/um). The trunk is SLVT, BUFx24 at the root and
+BUFx16f in the trunk, with BUFx8 leaf buffers driving up to 20 flops.
 
 The clock gates stand at the leaves. Each gate is cloned once for every cluster of at most 20 of its
-registers, split by location, and each clone (ICGx4, SLVT) drives its cluster from the cluster's
-centre in place of a leaf buffer, so a gate is placed with the registers that it gates. The tree
-builder builds trees only from the two root nets, and gives the gates' leaf nets none. Before this,
-each gate of a large bank drove a subtree of two or three buffer levels, and the tree builder delayed
-the whole free-running tree by five buffers to match it. Release 1.2 has 194 gates in the RTL and 439
-clones. The gates' clock pins are clustered for the tree in groups of at most 8 within 30 um.
+registers whose clock pins span at most 40 um (half perimeter), split by location, and each clone
+(ICGx4, SLVT) drives its cluster from the cluster's centre in place of a leaf buffer, so a gate is
+placed with the registers that it gates. The span limit holds the clock-pin slew: with the count
+alone, clones drove 20 FIFO flops over up to 61 um and read 79.8 ps at TT against the limit of 60 ps
+(run 16). The tree builder builds trees only from the two root nets, and gives the gates' leaf nets
+none. Before this, each gate of a large bank drove a subtree of two or three buffer levels, and the
+tree builder delayed the whole free-running tree by five buffers to match it. Release 1.2 has 194
+gates in the RTL and about 730 clones. The tree builder counts the gates' clock pins as macro sinks
+and clusters them in leaves of at most 6 within 25 um: leaves of 8 within 30 um left the latest gates
+35 ps behind the rest, and leaves of 4 within 20 um cost 2.0 mW of clock power in extra leaf and trunk
+buffers (run 18).
+
+After the tree, a leaf whose clock pins all arrive more than 60 ps before the latest (the 99.5th
+percentile of all arrivals) takes a weaker drive of its own master, one step at a time while its
+pins' slew stays under 70 ps in the estimate, and a BUFx4 delay buffer only where no weaker step is
+left. A gate clone whose pins arrive after 312 ps is split in two, both halves on ICGx5, and a late
+BUFx8 leaf takes a BUFx12.
 
 The tree builder would put the SRAM clock pins on a macro tree of their own, clocked well away from
 the flops that talk to them, so they are taken off before the tree is built. Each then gets a BUFx12
@@ -731,6 +744,8 @@ at their centre, as a safeguard.
 Larger register clusters (30 flops within 50 um, or 16 within 30 um) and the tree builder's
 ``-balance_levels`` were also tried and gave no better tree. In the last trial the registers reach
 252 to 309 ps and the SRAM clock pins 287 to 320 ps, the latest being the staging buffer's west pair.
+The trials of the span limit, the gates' leaf size and the early and late leaves are in run 18's
+record.
 
 .. list-table:: Clock-tree targets
    :header-rows: 1
@@ -758,8 +773,10 @@ Signals are routed on M2 to M7 and clocks on M4 to M7. The largest group of the 
 iteration, M2 end-of-line keep-out, comes from the pin access of six AND-OR and OR-AND masters (AO221,
 AO222, AO32, AO33, OA222, OA33), whose input pins stand on adjacent M1 columns so that the router's M2
 stubs to them meet tip to tip. After run 16's second iteration AO221x1 carried 0.58 markers a cell and
-AO21x1 0.024. Left out of synthesis and repair (``PIN_ACCESS_DONT_USE``, run 17), they took the first
-iteration from 34,488 to 26,805 violations, which is still over the target of 10,000. Global routing leaves 45% of the M2 tracks and
+AO21x1 0.024. They are left out of synthesis and repair (``PIN_ACCESS_DONT_USE`` in ``DONT_USE``), which
+took the first iteration from 34,488 to 26,805 violations (run 17; run 18: 27,058), still over the
+target of 10,000; the rest of the group lies on OA211x2, AO21x1 and OA22x2, and most Recheck markers
+on M2 and M3 on the scan flops (SDFHx1). Global routing leaves 45% of the M2 tracks and
 35% of the M3 tracks to the detailed router, and a quarter on M4 to M7. In run 11, with a quarter on
 every layer, global routing used M2 and M3 to about half and M5 to M7 to 2% to 13%, and 38,000 of the
 47,363 violations of the router's first iteration lay on M2 and M3, where the cell pins are reached.
@@ -770,7 +787,13 @@ to 103 pins) met the 25% margin there and read 333 ps at sign-off with its drive
 SLVT.
 The ECO stage times the routed database with extracted parasitics at SS and FF and repairs by
 threshold-voltage swaps alone: ASAP7's R, L and SL cells share one layout but for the implant layers,
-so a swap moves no pin and needs no routing. No clock-tree cell or clock gate is swapped. Release 1.0's
+so a swap moves no pin and needs no routing. No clock-tree cell or clock gate is swapped. The stage
+reads the SDC again after the extraction, since ``at_mean_arrival`` chooses the port budgets' reference
+pin when the SDC is read: chosen on unannotated wires, it made the stage read one ingress path 4.4 ps
+better than sign-off (run 16). It first recovers power: a data cell or flip-flop whose every pin keeps
+30 ps of setup slack (a flip-flop also 8 ps of hold slack) goes one flavor slower, in two steps, and the
+cells of any path that then falls under 10 ps of setup, or the flip-flops of a path under 5 ps of hold,
+go back; on run 16's routed database this took logic power from 46.91 to 45.91 mW. Release 1.0's
 stage also balanced the clock trees there by swapping whole branches (run 13: clk_core's skew from
 112.7 to 90.9 ps). The stage moves the driver of each pin over its slew limit one flavor faster,
 repairs setup, then hold on every path under 5 ps, since run 12's sign-off read hold 2.3 ps worse than

@@ -157,3 +157,13 @@ database.
      - 0
      - 26,805 at the first iteration (run 16: 34,488)
      - not kept
+   * - 18 the three sign-off misses of run 16: reference pin read on the extraction, root buffer beside
+       the VDD feed row, gate clusters split by span; power recovery by flavor
+     - final layout, GDS, views, ``signoff run --record`` (``SIGNOFF FAIL``: logic power 48.42 mW, the
+       clock group 9.25 mW; 29 checks pass)
+     - +5.1 (sign-off, func, SS)
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0 router markers (35 min, 27,058 at the first iteration), 0 judged DRC markers
+     - 15,195 (sign-off)
