@@ -193,9 +193,11 @@ limits. Rows marked open are not yet closed by a signed-off layout of release 1.
        reads 112.7 ps of skew, and the ECO stage balances it by VT swaps of whole branches.
      - minor, open
      - Release 1.2's tree has its gates at the leaves, an SLVT trunk and a root buffer beside the pin,
-       and the ECO stage no longer balances it. Run 16 as built (placement estimate): 257.7 to 315.0
-       ps at SS, 57.3 ps of skew. Open until the routed layout's own clock-tree check passes.
-     - run 16 record; own clock-tree check on the final layout
+       and the ECO stage no longer balances it. Routed, own check at SS: run 16 306.5 ps and 64.8 ps
+       (passes, but its clock-pin slew failed sign-off); run 18 320.6 ps and 63.0 ps; run 19 324.8 ps
+       and 78.7 ps. Open: no routed tree yet meets the targets, the clock-pin slew and the power goal
+       together.
+     - runs 16, 18 and 19 records; own clock-tree check on the final layout
    * - L3
      - Detailed routing takes 2 h 45 min from 37,185 violations at its first iteration, of which M2
        end-of-line (14,475) is the largest group.

@@ -1271,6 +1271,31 @@ clock group 7.20 mW (release 1.1: 7.92), flip-flops 11.46 mW (17.40) and combina
      - combinational cells from 27.25 to 28.25 mW (+1.00 mW): the placed wirelength is 10% longer
        than release 1.0's, and the layout has 11,605 hold buffers against 8,482
 
+Later layouts (runs 18 and 19, sign-off power check) act on the same lines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - change
+     - line
+     - figure
+   * - power recovery in the ECO stage: cells with slack one or two flavors slower
+     - flip-flops and combinational cells
+     - on run 16's routed layout, logic power from 46.91 to 45.91 mW (flip-flops -0.51, combinational
+       -0.46, leakage -0.09 mW); on runs 18 and 19 the flip-flops draw 11.15 and 11.14 mW
+   * - six AND-OR/OR-AND masters left out of synthesis for pin access
+     - combinational cells
+     - 96,445 cells against 93,448; run 17's routed layout, without recovery, drew 28.51 mW of
+       combinational power against run 16's 28.25
+   * - gate clusters split at 40 um for the clock-pin slew
+     - clock tree
+     - clock group 9.25 mW in run 18 and 8.29 mW in run 19 (7.20 in run 16): the clones cost about
+       1 uW each, the extra leaf and trunk buffers of the gates' tree the rest
+
+Logic power is 48.42 mW in run 18 and 47.51 mW in run 19, over the goal of 47.0 mW; run 19's record
+says what limits it.
+
 Tried and dropped: a gate on the parser's output register, which loads in nearly every cycle, and on
 groups of 19 flops or fewer, which would not pay for their gate. The ring's stage, key and tweak
 registers change in every cycle of the workload and are not gated.

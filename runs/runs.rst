@@ -167,3 +167,12 @@ database.
      - 0
      - 0 router markers (35 min, 27,058 at the first iteration), 0 judged DRC markers
      - 15,195 (sign-off)
+   * - 19 the gates' tree with leaves of 6 over 25 um, late gate clones split
+     - final layout, GDS, views, ``signoff run --record`` (``SIGNOFF FAIL``: logic power 47.51 mW, the
+       clock group 8.29 mW; 29 checks pass)
+     - +4.3 (sign-off, func, SS)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0 router markers (36 min, 27,622 at the first iteration), 0 judged DRC markers
+     - 15,206 (sign-off)

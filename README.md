@@ -13,10 +13,11 @@ the memory release that no longer ships the 256x128 SRAM.
 
 The final routed layout of release 1.1 (run 14, `runs/14_escape_eco.rst`): cells in green, SRAM
 macros in pale green, signal wires on M2 (red) to M4 (blue) and above. The empty north-east corner is
-the fuse-bank keep-out. Release 1.2's candidate layout (run 16, `make picture
+the fuse-bank keep-out. Release 1.2's candidate layout of run 16 (`make picture
 PICTURE=doc/images/layout_run16.png`, not signed off) and its placement by unit (`make
 units-picture`) are below: the key row in the order K0 K4 K1 K3 K2 along the south edge, the staging
-macros along the north edge, and the ring's links between its columns on M4.
+macros along the north edge, and the ring's links between its columns on M4. Runs 18 and 19 keep that
+placement.
 
 ![release 1.2 candidate, run 16](doc/images/layout_run16.png)
 
@@ -24,9 +25,12 @@ macros along the north edge, and the ring's links between its columns on M4.
 
 ## Status
 
-Release 1.0 and release 1.1 are signed off. Release 1.1 is the current hand-off: its views are the
-ones in `views/`, and `make release-1.1` rebuilds it from its own commit `e695c42`. Release 1.2 is in
-work and is not signed off.
+Release 1.0 and release 1.1 are signed off. Release 1.1 is the current hand-off: its commit is
+`e695c42`, and `make release-1.1` rebuilds it from that commit. Release 1.2 is in work and is not
+signed off. Since commit `7c34530`, `views/` holds the views of release 1.2's latest candidate layout
+(run 19 at `ccd2d31`), so that the sign-off's rebuilt check can compare them; those views are not a
+release. Release 1.1's views are `views/` at `e695c42`. The LEF of every candidate is byte-equal to
+release 1.1's, so no pin moved.
 
 Release 1.2 keeps release 1.1's function, ports, pins, pin order and outline, and lays the block out
 again from synthesis, with the application-tag escape now in `rtl/` and `tb/` themselves. Its goals
@@ -34,39 +38,46 @@ are the locked limits with three more: logic power (`power_mw - macro_power_mw`)
 the whole workload test, a sector period of at most 775 cycles and a power window of at least
 11,900 ns.
 
-State of release 1.2 at this commit: a candidate layout (run 16, `runs/16_loop_placement.rst`, flow
-of `8fb476b` on the RTL of `894cb7f`), signed off but for three misses. Power baseline and RTL
-change: run 15 (`runs/15_power_baseline.rst`).
+State of release 1.2 at this commit: three routed candidate layouts (runs 16, 18 and 19; records in
+`runs/`), each failing sign-off on one point, and none released. Figures from `signoff run --record`
+on run 18 (commit `7c34530`) and run 19 (commit `ccd2d31`), run from the main checkout on each run's
+build folder; their records were not kept in `runs/signoff.csv`, which still holds release 1.1's.
 
-| item | state |
-|---|---|
-| `signoff run` on the candidate (`build/so_r16`, not recorded) | `SIGNOFF FAIL`, 26 checks passed; failed: slack, ir, clocks, and rebuilt and record because `views/` and `runs/signoff.csv` are still release 1.1's |
-| logic power (`power_mw - macro_power_mw`), goal at most 47.0 mW | 46.91 mW (release 1.1: 52.57): clock group 7.20 (7.92), flip-flops 11.46 (17.40), combinational 28.25 (27.25) |
-| sector period, goal at most 775 cycles; power window, goal at least 11,900 ns | 772 cycles; 12,591.5 ns (the whole workload test) |
-| setup, func, SS / TT / FF | -3.6 / +100 / +146 ps: one ingress input path misses (open) |
-| hold, SS / TT / FF, both modes (goal of the plan: at least 5 ps) | +19 / +13 / +5.1 ps; 11,605 hold buffers (release 1.1: 8,482), 30 hold swaps |
-| static IR drop, VDD / VSS | 3.07% VDD at the clock root buffer beside the clk_core pin (limit 3%, open) |
-| clock-pin slew at TT | 79.8 ps, 136 of 16,051 pins over 60 ps, at gate clones that drive wide clusters (open) |
-| clock tree on the routed layout, own check (targets 320 ps, 70 ps) | clk_core 241.7 to 306.5 ps at SS, skew 64.8 ps (FF 53.6 ps); clk_media 99.8 ps, 9.9 ps; no tree cell swapped after routing |
-| ring as a loop (K0 K4 K1 K3 K2) | links 41.9 to 84.7 um, stages 22.0 to 23.1 um from their channels (at most 90 and 40) |
-| clk_media registers | held in a 16 um region at the egress pins; 175 of 175 inside the media area |
-| spare cells | 1,079 cells in 83 clusters, 166 SDFH flops on the chains; equiv, structure, rtl pass |
-| detailed routing | 0 violations after nine iterations in 44 min on 10 threads (release 1.0: 2 h 41 min); 34,488 at the first iteration, over the target of 10,000 (open) |
-| cause of the M2 end-of-line group | pin access of six AND-OR/OR-AND masters (AO221x1: 0.58 markers a cell after the second iteration); run 17 without them: 26,805 at the first iteration, the M2 group from 13,110 to 7,830, still over 10,000, and 0 violations in 38 min (`runs/17_pin_access_trial.rst`) |
-| own checks of the candidate | clock tree 4 of 4, scan shift 17 of 17, reset 14 of 14, floorplan 15 with the utilization open |
-| LEF pins against release 1.1 | the rebuilt LEF equals `views/aitne_xts.lef` of release 1.1 |
-| utilization at floorplan | 49.80%, outside 52% within 0.5 points; listed in `signoff/pending` (the outline stays) |
-| releases 1.0 and 1.1 rebuilt through synthesis (`make release-1.0`, `make release-1.1`) | both give one netlist (SHA-256 equal with the source paths made relative) |
+| item | run 16 | run 18 | run 19 |
+|---|---|---|---|
+| `signoff run` verdict | `SIGNOFF FAIL`: slack, ir, clocks | `SIGNOFF FAIL`: goals (29 checks pass) | `SIGNOFF FAIL`: goals (29 checks pass) |
+| logic power, goal at most 47.0 mW (release 1.1: 52.57) | 46.91 | 48.42 (clock group 9.25) | 47.51 (clock group 8.29) |
+| setup, func, SS | -3.6 ps | +5.1 ps | +4.3 ps |
+| hold, FF, both modes (plan: at least 5 ps) | +5.1 ps | +4.1 ps | +5.2 ps |
+| static IR drop, VDD (limit 3%) | 3.07% at the clock root buffer | 2.97%, at an SRAM macro | 2.97%, at an SRAM macro |
+| clock-pin slew at TT (limit 60 ps) | 79.8 ps, 136 pins over | 55.9 ps | 54.8 ps |
+| clk_core routed, SS, own check (targets 320 / 70 ps) | 306.5 / 64.8 ps | 320.6 / 63.0 ps (fails) | 324.8 / 78.7 ps (fails) |
+| first routing iteration (target 10,000) / whole route on 10 threads | 34,488 / 44 min | 27,058 / 35.5 min | 27,622 / 36 min |
+| own checks besides the clock tree | pass (utilization open) | pass (utilization open) | pass (utilization open) |
 
-CI (`bash .ci/run`) passed on a clean clone of `30c68c3` with an empty HOME in 25.9 min (5 steps);
-later commits change the ECO stage, the records and the documents.
+Sector period 772 cycles and power window 12,591.5 ns in every run. Fixed since run 16 and kept:
+the port budgets' reference pin is chosen on the extraction in the ECO stage (run 16's -3.6 ps), the
+clock root buffer stands beside the lowest row of VDD feed points (run 16's 3.07%), and gate clusters
+are split while their pins span more than 40 um (run 16's clock-pin slew). The ECO stage recovers
+power by one or two flavor steps on cells with slack (run 16's routed layout: 46.91 to 45.91 mW). The
+six AND-OR/OR-AND masters with poor pin access are left out of synthesis (run 17).
 
-What is open for release 1.2: the three sign-off misses above, the first-iteration violations of
-detailed routing, the utilization, `signoff run --record` and `--release` on a layout that passes,
-`make signoff` from a clean checkout, the release record, views and integration notes. One control
-mutant survives the locked testbench (key slot 21's generation gate stuck open); the extra bench
-`tests/resume_slot_tb.sv` catches it, but an extra bench does not count at a release. The DRC deck
-samples 103 of 512 windows.
+Other release 1.2 items: the ring is a loop (links 41.8 to 83.7 um, stages 21 to 23 um from their
+channels), 175 of 175 clk_media registers in the media area, 1,079 spare cells in 83 clusters on the
+chains, releases 1.0 and 1.1 rebuild through synthesis to one netlist (`make release-1.0`, `make
+release-1.1`), and `make content-sums` gives the large views' checksums with their dates cleared.
+
+CI (`bash .ci/run`) passed on a clean clone of `dcd0e95` with an empty HOME in 21.8 min (5 steps);
+later commits change the views, the run records and the documents.
+
+What is open for release 1.2: the logic-power goal together with the clock-pin slew and the clk_core
+targets (what limits them is in `runs/19_gate_tree.rst`), hold at FF of at least 5 ps in a layout that
+meets the rest, the first-iteration violations of detailed routing (over 10,000 in every run), the
+utilization (49.80% to 50.2% at floorplan, listed in `signoff/pending`), `signoff run --record` and
+`--release` on a layout that passes, `make signoff` from a clean checkout, the release record and the
+integration notes' changes. One control mutant survives the locked testbench (key slot 21's
+generation gate stuck open); the extra bench `tests/resume_slot_tb.sv` catches it, but an extra bench
+does not count at a release. The DRC deck samples 103 of 512 windows.
 
 Release 1.1's figures, from run 14's `signoff run --record` on commit `09f4239` (figures committed
 at `a78a177`) and the own checks on the same layout. Where release 1.0 (run 13, `runs/release_1.0.rst`)
@@ -131,6 +142,7 @@ Icarus Verilog, GNU make and Python 3 with pytest and cryptography (the model's 
 | `make signoff` | every result from a clean checkout: the flow to GDS, the hand-off views, the whole `signoff run` and the own checks of the final layout |
 | `make synth floorplan macros pdn spares scan place cts grt route eco final gds` | the flow stage by stage; each stage saves `build/flow/STAGE.odb` and reruns only when its inputs change |
 | `make views` | the hand-off views in `build/views` from the final layout: GDS, LEF, Liberty for func mode at SS, TT and FF and for shift mode at SS, netlist, SPEF, SDC for each mode and checksums (`doc/integration.rst`); the small ones are committed in `views/` |
+| `make content-sums` | size and SHA-256 of the netlist, of the SPEF with its date line cleared and of the GDS with its header dates cleared, from `build/views`; `CONTENT_SUMS=file` compares them with a release's |
 | `make release-1.0`, `make release-1.1` | an earlier release rebuilt from its own commit (see Releases) |
 | `python3 -m pytest model` | reference model and its known-answer tests |
 | `make check-macros` | elaborates the RTL against the release's macros; fails on a withdrawn shape |
