@@ -112,7 +112,7 @@ iteration: 683 of 742 Recheck markers on SDFHx1). A third trial, one site of pla
 side of every SDFHx1 and the first iteration alone (``scripts/pin_access_trial.tcl`` on run 18's
 global-route database), was started three times: the first stopped on a crash of the detailed placer
 in its group placement (regions are now dropped in the trial), the second and third were stopped by
-the session's memory guard while run 18's sign-off or run 19's routing ran beside them. It has no
+a memory guard while run 18's sign-off or run 19's routing ran beside them. It has no
 result.
 
 The ``duplicates`` tool, run on the changes since ``45ac35f``, finds two pairs: the gate-cloning code
