@@ -111,8 +111,8 @@ The first iteration stays over its target of 10,000 (27,622). After the six mast
 iteration: 683 of 742 Recheck markers on SDFHx1). A third trial, one site of placement padding on each
 side of every SDFHx1 and the first iteration alone (``scripts/pin_access_trial.tcl`` on run 18's
 global-route database), was started three times: the first stopped on a crash of the detailed placer
-in its group placement (regions are now dropped in the trial), the second and third were stopped by
-a memory guard while run 18's sign-off or run 19's routing ran beside them. It has no
+in its group placement (regions are now dropped in the trial), the second was stopped by
+a memory guard while run 18's sign-off ran beside it, and the third by hand before run 19's routing. It has no
 result.
 
 The ``duplicates`` tool, run on the changes since ``45ac35f``, finds two pairs: the gate-cloning code
