@@ -1294,7 +1294,12 @@ Later layouts (runs 18 and 19, sign-off power check) act on the same lines:
        1 uW each, the extra leaf and trunk buffers of the gates' tree the rest
 
 Logic power is 48.42 mW in run 18 and 47.51 mW in run 19, over the goal of 47.0 mW; run 19's record
-says what limits it.
+says what limits it. Its trials after the record split run 19's logic power by the stage that made
+each cell: the buffers kept from timing-driven global placement draw 9.82 mW in 5,935 cells, the
+clock leaf buffers 4.72 mW, of which the 145 that drive only clock gates about 1.8 mW. Hanging the
+gates on the free-running tree without leaves of their own was tried and dropped: only 4,377 of the
+15,891 clk_core registers are free-running, and the gates landed on 19 nets (latest pin 718.6 ps in
+the placement estimate).
 
 Tried and dropped: a gate on the parser's output register, which loads in nearly every cycle, and on
 groups of 19 flops or fewer, which would not pay for their gate. The ring's stage, key and tweak

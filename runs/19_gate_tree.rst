@@ -120,3 +120,72 @@ of the clock-tree stage appears twice (the clones by span and the late split), a
 test for a clock-tree cell twice (repair paths and power recovery). They are left as they are, since
 merging them changes those stages' keys and run 19's layout would no longer be the build of the
 committed flow; they are to be merged with the next change of those stages.
+
+Trials after the record
+-----------------------
+
+Two trials on run 19's databases looked for the last 0.51 mW. Neither changed the flow, and no layout
+was routed from them. Their scripts and logs stayed in the build folder and are not committed.
+
+**Logic power by origin.** From run 19's sign-off instance report (``power/instances.tsv``), every
+instance but the macros, grouped by the name that the stage which made the cell gives it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - origin
+     - cells
+     - mW
+   * - synthesized logic
+     - 71,632
+     - 17.23
+   * - flip-flops
+     - 16,047
+     - 11.13
+   * - buffers kept from timing-driven global placement (``place*``)
+     - 5,935
+     - 9.82
+   * - clock leaf buffers (``clkbuf_leaf*``)
+     - 381
+     - 4.72
+   * - clock trunk buffers (``clkbuf*``)
+     - 102
+     - 1.98
+   * - clock gates and clones
+     - 922
+     - 0.96
+   * - hold buffers
+     - 9,821
+     - 0.50
+   * - electrical repair buffers (``wire*``, ``load_slew*``)
+     - 894
+     - 0.45
+   * - SRAM clock leaves, dummy loads, root, far-sink and register-tree buffers
+     - 124
+     - 0.64
+   * - port buffers
+     - 478
+     - 0.09
+   * - spare cells and the resizer's other cells
+     - 935
+     - 0.00
+
+Of the 381 leaf buffers, 145 drive clock gates only: those are the gates' tree, about 1.8 mW with
+their loads. The timing-driven placement keeps its repair (``keep resizer changes at: 1`` in the
+placement log): it removed 11,551 synthesis buffers and inserted 6,036, which draw 9.8 mW at a mean
+of 1.65 uW a cell; whether fewer of them would draw less has not been measured.
+
+**Trial U: the gates hung on the free-running tree.** The clock-tree stage of run 19 with the 910
+clk_core gate clock pins taken off before the tree builder (as the SRAM clock pins are), and each
+gate connected afterwards to the input net of the nearest leaf driver of the free-running tree, so
+that no leaf is built for the gates. Only 4,377 of the 15,891 clk_core registers are free-running;
+their tree has 227 leaves, which lie where those registers are, and the gates landed on 19 nets, up
+to 269 gates on one. The latest clk_core pin then arrived at 718.6 ps in the placement estimate
+(target 320 ps), and the early-leaf pass asked for delay buffers on hundreds of gates. The gates need
+a tree of their own where the gated banks are; dropped.
+
+**Trial: the resizer's power recovery.** ``repair_timing -recover_power 100`` on run 19's final
+database with sign-off's SS and TT extraction and the workload's pin activity crashed in the
+global router's callback (signal 11 in ``GlobalRouter::addDirtyNet``, called from
+``RecoverPower::downsizeDrvr``) before its first change, with and without estimated parasitics.
+A downsized cell has another width, so that recovery belongs before detailed routing in any case.
