@@ -75,7 +75,8 @@ targets (what limits them is in `runs/19_gate_tree.rst`; the best figure of a la
 every other sign-off check is run 19's 47.51 mW). Two trials on run 19's databases after its record
 found no layout change to route: the gates hung on the free-running tree without leaves of their own
 put the latest clk_core pin at 718.6 ps, and the resizer's power recovery crashed on the routed
-database; the same record splits run 19's logic power by the stage that made each cell (the
+database and, on the global-route database, swapped flavors much as the ECO stage already does
+(-0.58 mW estimated); the same record splits run 19's logic power by the stage that made each cell (the
 buffers kept from timing-driven placement draw 9.82 mW). Also open: hold at FF of at least 5 ps in a layout that
 meets the rest, the first-iteration violations of detailed routing (over 10,000 in every run), the
 utilization (49.80% to 50.2% at floorplan, listed in `signoff/pending`), `signoff run --record` and
