@@ -191,8 +191,8 @@ global router's callback (signal 11 in ``GlobalRouter::addDirtyNet``, called fro
 A downsized cell has another width, so that recovery belongs before detailed routing in any case.
 Run again on run 19's global-route database (global routing repeated with the stage's layer
 adjustments, estimated parasitics, the same pin activity, SS for timing and TT for power,
-``-setup_margin 30``), it resized 17,528 cells with no change of cell area, that is, by flavor
-swaps almost alone, and took the estimated logic power from 49.54 to 48.95 mW (-0.58 mW), with the
+``-setup_margin 30``), it resized 17,528 cells with the cell area within 0.05% of before (the log's
+-0.0%), so nearly all of them kept their footprint, that is, changed flavor, and took the estimated logic power from 49.54 to 48.95 mW (-0.58 mW), with the
 worst setup slack unchanged at -5.3 ps (the estimate) and hold at +17.8 ps. That is the kind of
 change that the ECO stage's own recovery already makes on the routed layout (about -0.5 mW on runs 18
 and 19), so the two are not expected to add up; not taken into the flow.
