@@ -113,7 +113,7 @@ side of every SDFHx1 and the first iteration alone (``scripts/pin_access_trial.t
 global-route database), was started three times: the first stopped on a crash of the detailed placer
 in its group placement (regions are now dropped in the trial), the second was stopped by
 a memory guard while run 18's sign-off ran beside it, and the third by hand before run 19's routing. It has no
-result.
+result from those starts; its fourth start is below.
 
 The ``duplicates`` tool, run on the changes since ``45ac35f``, finds two pairs: the gate-cloning code
 of the clock-tree stage appears twice (the clones by span and the late split), and the ECO stage's
@@ -196,3 +196,35 @@ adjustments, estimated parasitics, the same pin activity, SS for timing and TT f
 worst setup slack unchanged at -5.3 ps (the estimate) and hold at +17.8 ps. That is the kind of
 change that the ECO stage's own recovery already makes on the routed layout (about -0.5 mW on runs 18
 and 19), so the two are not expected to add up; not taken into the flow.
+
+**Trial: one site of padding on each side of every scan flop (first routing iteration).** The
+fourth start of ``scripts/pin_access_trial.tcl``, alone on the machine but for a CI run, on run 19's
+global-route database with ``TRIAL_PAD_MASTERS='SDFHx1_ASAP7_75t_*'`` and ``TRIAL_PAD_SITES=1``, 5
+threads: 15,968 flops padded, the placement legalized again, global routing repeated, and detailed
+routing's first iteration in 24 min 30 s (peak 37.8 GB). It ended with 27,517 violations against run
+19's 27,622 from the same placement without the padding:
+
+.. list-table::
+   :header-rows: 1
+
+   * - marker
+     - run 19
+     - padding trial
+   * - M2 end-of-line keep-out
+     - 8,412
+     - 8,064
+   * - M2 Recheck
+     - 5,927
+     - 6,371
+   * - M3 Recheck
+     - 3,387
+     - 3,573
+   * - M2 short
+     - 2,016
+     - 2,043
+   * - M2 end-of-line
+     - 1,381
+     - 1,286
+
+Space beside the scan flops is not the cause of the first iteration's markers; the padding is not
+taken into the flow, and the first-iteration target of 10,000 stays open.

@@ -67,8 +67,8 @@ channels), 175 of 175 clk_media registers in the media area, 1,079 spare cells i
 chains, releases 1.0 and 1.1 rebuild through synthesis to one netlist (`make release-1.0`, `make
 release-1.1`), and `make content-sums` gives the large views' checksums with their dates cleared.
 
-CI (`bash .ci/run`) passed on a clean clone of `dcd0e95` with an empty HOME in 21.8 min (5 steps);
-later commits change the views, the run records and the documents.
+CI (`bash .ci/run`) passed on a clean clone of `4feb5b3` with an empty HOME in 23 min (5 steps);
+later commits change the run records and the documents.
 
 What is open for release 1.2: the logic-power goal together with the clock-pin slew and the clk_core
 targets (what limits them is in `runs/19_gate_tree.rst`; the best figure of a layout that passes
@@ -78,7 +78,8 @@ put the latest clk_core pin at 718.6 ps, and the resizer's power recovery crashe
 database and, on the global-route database, swapped flavors much as the ECO stage already does
 (-0.58 mW estimated); the same record splits run 19's logic power by the stage that made each cell (the
 buffers kept from timing-driven placement draw 9.82 mW). Also open: hold at FF of at least 5 ps in a layout that
-meets the rest, the first-iteration violations of detailed routing (over 10,000 in every run), the
+meets the rest, the first-iteration violations of detailed routing (over 10,000 in every run;
+a site of padding beside every scan flop gave 27,517 against run 19's 27,622), the
 utilization (49.80% to 50.2% at floorplan, listed in `signoff/pending`), `signoff run --record` and
 `--release` on a layout that passes, `make signoff` from a clean checkout, the release record and the
 integration notes' changes. One control mutant survives the locked testbench (key slot 21's
