@@ -206,8 +206,9 @@ limits. Rows marked open are not yet closed by a signed-off layout of release 1.
        35.5 min (run 18) on 10 threads. Its first iteration has 34,488, 26,805 and 27,058 violations,
        over the target of 10,000: the six AND-OR/OR-AND masters that carried most of the M2
        end-of-line group are left out (run 17); the rest of that group lies on OA211x2, AO21x1 and
-       OA22x2, and most Recheck markers on the scan flops.
-     - run 16, 17 and 18 records (detailed routing)
+       OA22x2, and most Recheck markers on the scan flops. Run 19: 27,622 and 36 min; one site of
+       padding beside every scan flop gave 27,517 at the first iteration, so that is not the cause.
+     - run 16, 17, 18 and 19 records (detailed routing)
    * - L4
      - The base layers of release 1.0 hold no spare cells, so no metal-only ECO is possible on its
        layout.

@@ -776,7 +776,9 @@ stubs to them meet tip to tip. After run 16's second iteration AO221x1 carried 0
 AO21x1 0.024. They are left out of synthesis and repair (``PIN_ACCESS_DONT_USE`` in ``DONT_USE``), which
 took the first iteration from 34,488 to 26,805 violations (run 17; run 18: 27,058), still over the
 target of 10,000; the rest of the group lies on OA211x2, AO21x1 and OA22x2, and most Recheck markers
-on M2 and M3 on the scan flops (SDFHx1). Global routing leaves 45% of the M2 tracks and
+on M2 and M3 on the scan flops (SDFHx1). One site of placement padding on each side of every scan
+flop did not move the count (27,517 against run 19's 27,622, trial in run 19's record), so space
+beside the flops is not the cause, and the target stays open. Global routing leaves 45% of the M2 tracks and
 35% of the M3 tracks to the detailed router, and a quarter on M4 to M7. In run 11, with a quarter on
 every layer, global routing used M2 and M3 to about half and M5 to M7 to 2% to 13%, and 38,000 of the
 47,363 violations of the router's first iteration lay on M2 and M3, where the cell pins are reached.
