@@ -138,6 +138,37 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
+# a copy of a clock gate, with its enables, driving the given sinks on a
+# net of its own
+proc clone_gate {gate master name net_name sinks} {
+  global block
+  set clone [odb::dbInst_create $block $master $name]
+  foreach pin {CLK ENA SE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$clone findITerm GCLK] connect $net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $clone
+}
+
+# places a driver at the centre of its sinks' pins
+proc place_at_centre {driver sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $driver setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $driver setPlacementStatus PLACED
+}
+
 set clones 0
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
@@ -150,30 +181,12 @@ foreach gate $gates {
   $gate swapMaster $gate_master
   set index 0
   foreach group [split_by_location $sinks $gate_cluster_size] {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $group {
-      lassign [$iterm getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
-    }
     set driver $gate
     if {$index > 0} {
-      set driver [odb::dbInst_create $block $gate_master "[$gate getName]_leaf$index"]
-      foreach pin {CLK ENA SE} {
-        [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set net [odb::dbNet_create $block "[$gated getName]_leaf$index"]
-      $net setSigType CLOCK
-      [$driver findITerm GCLK] connect $net
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $net
-      }
+      set driver [clone_gate $gate $gate_master "[$gate getName]_leaf$index" "[$gated getName]_leaf$index" $group]
       incr clones
     }
-    $driver setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $driver setPlacementStatus PLACED
+    place_at_centre $driver $group
     incr index
   }
 }
@@ -211,6 +224,24 @@ clock_tree_synthesis \
   -macro_clustering_max_diameter 25 \
   -repair_clock_nets
 
+# a clock buffer fed from input_net that drives the given sinks on a net of
+# its own, name_net
+proc clock_buffer {master name input_net sinks} {
+  global block
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $sinks {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  return $buffer
+}
+
 # The tree builder can leave a cluster of sinks far from its leaf driver: in
 # the first routed run one clk_media leaf at x = 227 um drove the FIFO's read
 # pointer flops at x = 87 um, and their clock pins saw 179 ps of slew at TT.
@@ -247,15 +278,7 @@ foreach net [$block getNets] {
     continue
   }
   set name "clkfar_$far_count"
-  set buffer [odb::dbInst_create $block $far_master $name]
-  set far_net [odb::dbNet_create $block "${name}_net"]
-  $far_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $far_net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $far_net
-  }
+  set buffer [clock_buffer $far_master $name $net $far]
   $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s drives %d sinks of %s that lay over 60 um from its driver" \
@@ -308,12 +331,7 @@ foreach iterm $sram_pins {
     error "cts: leaf driver [$leaf_driver getName] has no input net"
   }
   set name "clksram_$sram_count"
-  set buffer [odb::dbInst_create $block $sram_master $name]
-  set sram_net [odb::dbNet_create $block "${name}_net"]
-  $sram_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $sram_net
-  $iterm connect $sram_net
+  set buffer [clock_buffer $sram_master $name $parent [list $iterm]]
   lassign [$leaf_driver getLocation] x y
   $buffer setLocation [expr {round($x + 0.8 * ($pin_x - $x))}] [expr {round($y + 0.8 * ($pin_y - $y))}]
   $buffer setPlacementStatus PLACED
@@ -336,28 +354,7 @@ set_propagated_clock [all_clocks]
 # The SDC's port loads count only once parasitics are estimated again.
 estimate_parasitics -placement
 
-# Early leaves. A leaf driver (a gate clone or a leaf buffer) whose clock pins
-# all arrive more than early_limit before the latest clk_core pin is slowed:
-# first by a weaker drive of its own master (ICGx5 to ICGx1, BUFx12 to BUFx2),
-# one step a pass while its pins' slew stays under early_slew, and only where
-# no weaker step is left by a BUFx4 ahead of its clock input. A delay buffer
-# costs power on every clock edge: in run 17, 323 of them, placed against the
-# single latest pin, took clock power from run 16's 7.20 to 8.17 mW, and run
-# 18's first tree, with the gate clusters split by span, asked for 529. The
-# latest pin is taken as the 99.5th percentile of the arrivals, so that a few
-# late pins do not make the rest of the tree early.
-set ::stuck {}
-set early_limit 60e-12
-set early_slew 70e-12
-set weaker_steps {
-  ICGx5_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx3_ASAP7_75t_SL
-  ICGx3_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx1_ASAP7_75t_SL
-  BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
-  BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
-  BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
-}
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-
+# the worst slew at the clock pins that a leaf driver drives
 proc leaf_slew {inst} {
   set output [$inst findITerm GCLK]
   if {$output eq "NULL"} {
@@ -373,11 +370,12 @@ proc leaf_slew {inst} {
   return [expr {$worst * 1e-12}]
 }
 
-set delayed 0
-set weakened 0
-for {set pass 0} {$pass < 5} {incr pass} {
+# clk_core's arrivals at slow: the list of all pins' times, and for each leaf
+# driver the earliest and the latest of its pins
+proc leaf_arrivals {} {
   set times {}
   set earliest {}
+  set latest {}
   dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
     set time [dict get $corners slow]
     lappend times $time
@@ -389,7 +387,111 @@ for {set pass 0} {$pass < 5} {incr pass} {
     if {![dict exists $earliest $inst] || $time < [dict get $earliest $inst]} {
       dict set earliest $inst $time
     }
+    if {![dict exists $latest $inst] || $time > [dict get $latest $inst]} {
+      dict set latest $inst $time
+    }
   }
+  return [list $times $earliest $latest]
+}
+
+# Tree cells sized for power. Swapped in place on run 19's routed layout,
+# with sign-off's extraction and the workload's activity (logic power 47.507
+# mW; clk_core latest 324.8 ps and spread 78.7 ps at SS):
+# - the tree builder's 42 BUFx24 at the trunk's branch points, the root
+#   buffer at the pin aside, as BUFx16f, which loads its driver as a BUFx24
+#   does and draws less internal power: -0.254 mW, latest 311.3 ps, spread
+#   71.0 ps;
+# - the 159 leaf buffers that drive registers, SL to L: -0.183 mW, the latest
+#   unchanged;
+# - the 922 clock gates, SL to L: -0.305 mW, the latest unchanged, but the
+#   worst clock-pin slew at SS rose from 74.1 to 84.5 ps;
+# - the 146 leaf buffers that drive gates only, SL to L: -0.155 mW.
+# So a gate or a register leaf buffer keeps L only while its pins' slew stays
+# under early_slew, as for the early leaves' weaker drives below, and while
+# its pins arrive by late_limit, as for the late leaves below. In the
+# placement estimate the latest register pin came at 311.5 ps in run 19, at
+# 321.9 ps with the slew test alone (trial V), and at 311.7 ps with both
+# (trial W). The leaf buffers that drive gates only stay SL: as L, with the
+# same tests applied to the pins behind their gates, they took the latest
+# pin to 321.2 ps (trial X). The gates as R (-0.407 mW) moved the latest pin
+# by 12 ps alone and are not taken.
+set early_slew 70e-12
+set late_limit 312e-12
+set trunk_sized 0
+set slower {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK" ||
+      $inst eq $root} {
+    continue
+  }
+  set registers 0
+  set others 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set sink [[[$iterm getInst] getMaster] getName]
+      if {[string match SDF* $sink]} {
+        incr registers
+      } elseif {![string match ICG* $sink]} {
+        incr others
+      }
+    }
+  }
+  if {[string match BUFx24_* $master] && $others > 0} {
+    $inst swapMaster [[ord::get_db] findMaster [regsub {^BUFx24} $master BUFx16f]]
+    incr trunk_sized
+  } elseif {[regexp {^(ICG|BUF).*_SL$} $master] && ($registers > 0 || [string match ICG* $master]) && $others == 0} {
+    dict set slower $inst $master
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} $master _L]]
+  }
+}
+estimate_parasitics -placement
+lassign [leaf_arrivals] times earliest latest_of
+set kept_fast 0
+dict for {inst master} $slower {
+  if {[leaf_slew $inst] > $early_slew ||
+      ([dict exists $latest_of $inst] && [dict get $latest_of $inst] > $late_limit)} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr kept_fast
+  }
+}
+estimate_parasitics -placement
+puts [format "cts: %d trunk BUFx24 as BUFx16f, %d gates and register leaf buffers as L, %d kept SL for their pins' slew or arrival" \
+  $trunk_sized [expr {[dict size $slower] - $kept_fast}] $kept_fast]
+
+# Early leaves. A leaf driver (a gate clone or a leaf buffer) whose clock pins
+# all arrive more than early_limit before the latest clk_core pin is slowed:
+# first by a weaker drive of its own master (ICGx5 to ICGx1, BUFx12 to BUFx2),
+# one step a pass while its pins' slew stays under early_slew, and only where
+# no weaker step is left by a BUFx4 ahead of its clock input. A delay buffer
+# costs power on every clock edge: in run 17, 323 of them, placed against the
+# single latest pin, took clock power from run 16's 7.20 to 8.17 mW, and run
+# 18's first tree, with the gate clusters split by span, asked for 529. The
+# latest pin is taken as the 99.5th percentile of the arrivals, so that a few
+# late pins do not make the rest of the tree early.
+set ::stuck {}
+set early_limit 60e-12
+set weaker_steps {
+  ICGx5 ICGx4 ICGx4 ICGx3 ICGx3 ICGx2 ICGx2 ICGx1
+  BUFx12 BUFx8 BUFx8 BUFx6f BUFx6f BUFx5 BUFx5 BUFx4 BUFx4 BUFx3 BUFx3 BUFx2
+}
+
+# the same cell one drive step weaker, in its own flavor, or ""
+proc weaker {master} {
+  global weaker_steps
+  if {![regexp {^([A-Z]+x[0-9]+f?)(_ASAP7_75t_.*)$} $master -> drive flavor] ||
+      ![dict exists $weaker_steps $drive]} {
+    return ""
+  }
+  return [dict get $weaker_steps $drive]$flavor
+}
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+
+set delayed 0
+set weakened 0
+for {set pass 0} {$pass < 5} {incr pass} {
+  lassign [leaf_arrivals] times earliest
   set times [lsort -real $times]
   set latest [lindex $times [expr {int(0.995 * ([llength $times] - 1))}]]
   set swapped {}
@@ -399,9 +501,9 @@ for {set pass 0} {$pass < 5} {incr pass} {
       continue
     }
     set master [[$inst getMaster] getName]
-    if {[dict exists $weaker_steps $master] && ![dict exists $::stuck $inst]} {
+    if {[weaker $master] ne "" && ![dict exists $::stuck $inst]} {
       dict set swapped $inst $master
-      $inst swapMaster [[ord::get_db] findMaster [dict get $weaker_steps $master]]
+      $inst swapMaster [[ord::get_db] findMaster [weaker $master]]
       continue
     }
     if {$pass < 4 && ![dict exists $::stuck $inst]} {
@@ -412,13 +514,7 @@ for {set pass 0} {$pass < 5} {incr pass} {
       set input [$inst findITerm A]
     }
     set name "clkdelay_$delayed"
-    set buffer [odb::dbInst_create $block $delay_master $name]
-    set net [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$input getNet]
-    $input disconnect
-    $input connect $net
-    [$buffer findITerm Y] connect $net
+    set buffer [clock_buffer $delay_master $name [$input getNet] [list $input]]
     $buffer setLocation {*}[$inst getLocation]
     $buffer setPlacementStatus PLACED
     puts [format "cts: %s ahead of %s, whose pins arrive %.1f ps before the latest" $name [$inst getName] \
@@ -456,24 +552,10 @@ puts "cts: $weakened drive steps down and $delayed delay buffers at early leaves
 # were the status queue's gate clones, whose ICGx4 took 43.5 ps to drive
 # their 20 flops; the routed arrivals came about 7 ps under the placement
 # estimate, so late_limit is 312 ps.
-set late_limit 312e-12
-set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
-set strong_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set late_split 0
 set late_sized 0
 for {set pass 0} {$pass < 2} {incr pass} {
-  set latest_of {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
-    set time [dict get $corners slow]
-    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {![dict exists $latest_of $inst] || $time > [dict get $latest_of $inst]} {
-      dict set latest_of $inst $time
-    }
-  }
+  lassign [leaf_arrivals] times earliest latest_of
   set count 0
   dict for {inst time} $latest_of {
     if {$time <= $late_limit} {
@@ -488,37 +570,20 @@ for {set pass 0} {$pass < 2} {incr pass} {
           lappend sinks $iterm
         }
       }
-      if {[llength $sinks] >= 2 && $master ne "ICGx5_ASAP7_75t_SL"} {
+      if {[llength $sinks] >= 2 && ![string match ICGx5_* $master]} {
         set halves [split_by_location $sinks [expr {([llength $sinks] + 1) / 2}]]
-        set clone [odb::dbInst_create $block $strong_gate "[$inst getName]_late$late_split"]
-        foreach pin {CLK ENA SE} {
-          [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
-        }
-        set net [odb::dbNet_create $block "[$gated getName]_late$late_split"]
-        $net setSigType CLOCK
-        [$clone findITerm GCLK] connect $net
-        foreach iterm [lindex $halves 1] {
-          $iterm disconnect
-          $iterm connect $net
-        }
-        foreach half $halves driver [list $inst $clone] {
-          set sum_x 0
-          set sum_y 0
-          foreach iterm $half {
-            lassign [$iterm getAvgXY] found x y
-            incr sum_x $x
-            incr sum_y $y
-          }
-          $driver setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
-          $driver setPlacementStatus PLACED
-        }
+        set strong_gate [[ord::get_db] findMaster [regsub {^ICGx[0-9]+} $master ICGx5]]
+        set clone [clone_gate $inst $strong_gate "[$inst getName]_late$late_split" \
+          "[$gated getName]_late$late_split" [lindex $halves 1]]
+        place_at_centre $inst [lindex $halves 0]
+        place_at_centre $clone [lindex $halves 1]
         $inst swapMaster $strong_gate
         puts [format "cts: %s split in two, its pins arriving at %.1f ps" [$inst getName] [expr {$time * 1e12}]]
         incr late_split
         incr count
       }
-    } elseif {$master eq "BUFx8_ASAP7_75t_SL"} {
-      $inst swapMaster $strong_buffer
+    } elseif {[string match BUFx8_* $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [regsub {^BUFx8} $master BUFx12]]
       incr late_sized
       incr count
     }

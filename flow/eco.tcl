@@ -77,6 +77,17 @@ proc report_eco {stage} {
   scan_free 0
 }
 
+# whether a cell drives a clock net: a clock-tree cell or a clock gate
+proc clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # the data-path cells of a path that may change flavor: no clock-tree cell,
 # clock gate, macro or port
 proc path_insts {end} {
@@ -90,14 +101,7 @@ proc path_insts {end} {
     if {[$inst isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
-    set clock_cell 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-        set clock_cell 1
-      }
-    }
-    if {!$clock_cell && [lsearch -exact $insts $inst] < 0} {
+    if {![clock_cell $inst] && [lsearch -exact $insts $inst] < 0} {
       lappend insts $inst
     }
   }
@@ -158,14 +162,7 @@ proc recovery_candidates {} {
     if {[$inst isBlock] || [$inst isDoNotTouch] || [string match ICG* $master] || [flavor $inst 1] eq ""} {
       continue
     }
-    set clock_cell 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-        set clock_cell 1
-      }
-    }
-    if {$clock_cell} {
+    if {[clock_cell $inst]} {
       continue
     }
     set flop [string match SDF* $master]
