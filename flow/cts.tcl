@@ -469,9 +469,14 @@ puts [format "cts: %d trunk BUFx24 as BUFx16f, %d gates and register leaf buffer
 # single latest pin, took clock power from run 16's 7.20 to 8.17 mW, and run
 # 18's first tree, with the gate clusters split by span, asked for 529. The
 # latest pin is taken as the 99.5th percentile of the arrivals, so that a few
-# late pins do not make the rest of the tree early.
+# late pins do not make the rest of the tree early. early_limit was 60 ps
+# until run 20, whose routed spread came 11.2 ps over its placement estimate
+# (60.0 to 71.2 ps at SS, against the target of 70), set by two drivers
+# that the 60 ps left alone: a gate clone already two steps weaker
+# (242.9 ps) and a trunk buffer with a register of its own (246.6 ps); the
+# next pins came at 256.3 ps.
 set ::stuck {}
-set early_limit 60e-12
+set early_limit 52e-12
 set weaker_steps {
   ICGx5 ICGx4 ICGx4 ICGx3 ICGx3 ICGx2 ICGx2 ICGx1
   BUFx12 BUFx8 BUFx8 BUFx6f BUFx6f BUFx5 BUFx5 BUFx4 BUFx4 BUFx3 BUFx3 BUFx2
@@ -488,6 +493,28 @@ proc weaker {master} {
 }
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 
+# For a buffer that drives other tree cells as well as registers (the tree
+# builder hung a register on a trunk buffer in run 20, whose routed pin came
+# at 246.6 ps, 13 ps before the next leaf), its output net and the register
+# clock pins on it; for a leaf driver, its output net and no pins.
+proc trunk_registers {inst} {
+  set output [[$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]] getNet]
+  set registers {}
+  set others 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set sink [[[$iterm getInst] getMaster] getName]
+    if {[string match SDF* $sink]} {
+      lappend registers $iterm
+    } else {
+      incr others
+    }
+  }
+  return [list $output [expr {$others > 0 ? $registers : {}}]]
+}
+
 set delayed 0
 set weakened 0
 for {set pass 0} {$pass < 5} {incr pass} {
@@ -501,7 +528,8 @@ for {set pass 0} {$pass < 5} {incr pass} {
       continue
     }
     set master [[$inst getMaster] getName]
-    if {[weaker $master] ne "" && ![dict exists $::stuck $inst]} {
+    if {[weaker $master] ne "" && ![dict exists $::stuck $inst] &&
+        [llength [lindex [trunk_registers $inst] 1]] == 0} {
       dict set swapped $inst $master
       $inst swapMaster [[ord::get_db] findMaster [weaker $master]]
       continue
@@ -514,7 +542,13 @@ for {set pass 0} {$pass < 5} {incr pass} {
       set input [$inst findITerm A]
     }
     set name "clkdelay_$delayed"
-    set buffer [clock_buffer $delay_master $name [$input getNet] [list $input]]
+    lassign [trunk_registers $inst] output registers
+    if {[llength $registers] > 0} {
+      # a trunk buffer that also drives registers delays those registers only
+      set buffer [clock_buffer $delay_master $name $output $registers]
+    } else {
+      set buffer [clock_buffer $delay_master $name [$input getNet] [list $input]]
+    }
     $buffer setLocation {*}[$inst getLocation]
     $buffer setPlacementStatus PLACED
     puts [format "cts: %s ahead of %s, whose pins arrive %.1f ps before the latest" $name [$inst getName] \
