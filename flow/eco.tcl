@@ -317,8 +317,11 @@ for {set round 1} {$round <= 6} {incr round} {
 # where setup at slow stays met through them. Run 12's sign-off read hold
 # 2.3 ps worse at FF than this stage's own extraction (scan_in[12] to a FIFO
 # flop's SI pin, -1.3 ps against +1.0 ps), so paths under hold_margin (5 ps)
-# are repaired.
-for {set round 1} {$round <= 3} {incr round} {
+# are repaired. Run 20's stage stopped at its third round with 4 endpoints
+# still under the margin (2 cells swapped in that round), and sign-off read
+# +3.7 ps at FF on one of them, a write-data pin of the context RAM, so the
+# rounds go on while cells are swapped, up to 8.
+for {set round 1} {$round <= 8} {incr round} {
   set paths [failing_paths min 1000 $hold_margin]
   if {[llength $paths] == 0} {
     break
