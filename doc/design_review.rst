@@ -191,13 +191,13 @@ limits. Rows marked open are not yet closed by a signed-off layout of release 1.
    * - L2
      - clk_core's tree has 429 ps of insertion and 91 ps of skew at SS only after routing. As built it
        reads 112.7 ps of skew, and the ECO stage balances it by VT swaps of whole branches.
-     - minor, open
-     - Release 1.2's tree has its gates at the leaves, an SLVT trunk and a root buffer beside the pin,
-       and the ECO stage no longer balances it. Routed, own check at SS: run 16 306.5 ps and 64.8 ps
-       (passes, but its clock-pin slew failed sign-off); run 18 320.6 ps and 63.0 ps; run 19 324.8 ps
-       and 78.7 ps. Open: no routed tree yet meets the targets, the clock-pin slew and the power goal
-       together.
-     - runs 16, 18 and 19 records; own clock-tree check on the final layout
+     - minor, closed
+     - Release 1.2's tree has its gates at the leaves, a BUFx16f trunk in SLVT, gates and register
+       leaves in LVT where slew and arrival allow, and a root buffer beside the pin. The ECO stage no
+       longer balances it. Routed, own check at SS: run 16 306.5 ps and 64.8 ps (its clock-pin slew
+       failed sign-off), run 18 320.6 and 63.0 ps, run 19 324.8 and 78.7 ps, run 20 314.1 and 71.2 ps,
+       and run 21 (release 1.2) 305.8 and 52.3 ps, with the clock-pin slew at 53.5 ps at TT.
+     - runs 16 and 18 to 21 records; own clock-tree check on the final layout
    * - L3
      - Detailed routing takes 2 h 45 min from 37,185 violations at its first iteration, of which M2
        end-of-line (14,475) is the largest group.
@@ -208,7 +208,8 @@ limits. Rows marked open are not yet closed by a signed-off layout of release 1.
        end-of-line group are left out (run 17); the rest of that group lies on OA211x2, AO21x1 and
        OA22x2, and most Recheck markers on the scan flops. Run 19: 27,622 and 36 min; one site of
        padding beside every scan flop gave 27,517 at the first iteration, so that is not the cause.
-     - run 16, 17, 18 and 19 records (detailed routing)
+       Release 1.2 (run 21): 27,571 at the first iteration, 0 after 36 min 53 s.
+     - run 16 to 21 records (detailed routing)
    * - L4
      - The base layers of release 1.0 hold no spare cells, so no metal-only ECO is possible on its
        layout.
@@ -223,7 +224,8 @@ limits. Rows marked open are not yet closed by a signed-off layout of release 1.
      - serious
      - The limits fix the power run (the whole workload test from 0 ns) and add goals on the sector
        period (at most 775 cycles) and on the window (at least 11,900 ns).
-     - goals in the recorded run; run 15 (release 1.1: 772 cycles, 12,591.5 ns)
+     - goals in the recorded run; run 15 (release 1.1: 772 cycles, 12,591.5 ns); run 21 (release
+       1.2): 772 cycles, 12,591.5 ns, logic power 46.79 mW, 1,691.0 nJ against 1,766.5
    * - P2
      - A rebuild of release 1.0 or 1.1 at its own commit beside the new lock fails lock and goals.
      - serious
@@ -237,18 +239,20 @@ limits. Rows marked open are not yet closed by a signed-off layout of release 1.
      - serious
      - The ring as a loop, each stage's registers within 40 um of its pair's channel and every link
        at most 90 um, with the pairs in the order K0 K4 K1 K3 K2 and the row clear of the media area.
-     - floorplan check (ring loop), units table and picture of run 16
+     - floorplan check (ring loop), units table and picture of run 16; on run 21's final layout links
+       41.8 to 83.6 um and stages 21.4 to 22.7 um from their channels
    * - P4
      - Spare scan flops off the chains fail the floorplan and scan checks, and spare non-scan flops
        make the block less than full scan once an ECO uses them.
      - serious
      - The spare flops are SDFH on their strip's chain with D tied, clocked from the free-running
        clk_core tree.
-     - own scan check (17 of 17), equiv, structure and rtl on run 16's placement
+     - own scan check (17 of 17), equiv, structure and rtl on run 16's placement and on run 21's
+       final layout
    * - P5
      - The outline is kept, and the starting utilization must stay at 52% within 0.5 points, while
        spare cells and power changes move the cell area.
      - serious, open
-     - The outline stays. Release 1.2 starts at 49.80%: 1,068 um2 less cell area than the 1.1 RTL
+     - The outline stays. Release 1.2 starts at 49.80% to 50.20% (run 21: 50.20%): 1,068 um2 less cell area than the 1.1 RTL
        (the gated banks' enable multiplexers) and 144 um2 of spare cells. Listed in the pending list.
      - floorplan check (utilization)

@@ -11,12 +11,13 @@ needed to place, connect, time and test the block.
 Views
 =====
 
-``make views`` writes the views into ``build/views`` from the final layout of release 1.1, the
-escape ECO on release 1.0's layout (run 14; sizes and checksums of the large views in the release
-record, ``runs/release_1.1.rst``). ``make views-1.0`` writes release 1.0's into ``build/views_1.0``.
-The small views are also committed in ``views/``, and the sign-off compares them with those just
-built. The figures in the sections below are release 1.0's (run 13) unless a section says otherwise;
-what release 1.1 changes is listed at the end, under Changes from release 1.0.
+``make views`` writes the views into ``build/views`` from the final layout of release 1.2 (run 21;
+sizes and checksums of the large views in the release record, ``runs/release_1.2.rst``). ``make
+release-1.1`` and ``make release-1.0`` rebuild the earlier releases from their own commits. The small
+views are also committed in ``views/``, and the sign-off compares them with those just built. The
+figures in the sections below are release 1.0's (run 13) unless a section says otherwise; what
+releases 1.1 and 1.2 change is listed at the end, under Changes from release 1.0 and Changes from
+release 1.1.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -311,3 +312,71 @@ change to ports, pins, pin order, outline, placement or clock trees). The views 
 
 The clock-tree figures (insertion, skew, port skew) are release 1.0's, since no tree cell changed,
 and the timing figures differ by under 1 ps at the ports.
+
+
+Changes from release 1.1
+========================
+
+Release 1.2 keeps release 1.1's function, ports, pins, pin order and outline, and lays the block out
+again from synthesis (``runs/21_release_candidate.rst``). The RTL adds clock gates on 25 register
+banks whose enable is low most of the workload; the testbench, the status codes and the packet formats
+are unchanged.
+
+Power, over the whole workload test at TT, from the sign-off's power check (the SRAM macros' share is
+an estimate in both releases):
+
+.. list-table:: Power of release 1.2 against release 1.1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1 (run 14)
+     - release 1.2 (run 21)
+   * - logic power (total less the SRAM macros)
+     - 52.57 mW
+     - 46.79 mW
+   * - clock tree and gates / flip-flops / combinational cells
+     - 7.92 / 17.40 / 27.25 mW
+     - 7.57 / 11.13 / 28.09 mW
+   * - SRAM macros
+     - 87.72 mW
+     - 87.51 mW
+   * - total / workload energy
+     - 140.29 mW / 1,766.5 nJ
+     - 134.30 mW / 1,691.0 nJ
+   * - static IR drop, VDD
+     - 2.87%
+     - 2.96%
+
+Timing: setup +7.6 ps at SS in func mode (release 1.1: +6.3) and hold +23.1 / +12.8 / +5.0 ps at SS /
+TT / FF in both modes (+5.8 / +5.1 / +5.0). clk_core's routed tree is 253.5 to 305.8 ps at SS, with a
+skew of 52.3 ps (release 1.1: 428.8 ps and 90.9 ps). clk_media's is 75.1 to 98.4 ps (175.2 ps and
+51.0 ps). The port skew is 28.4 ps on clk_core (17.7 ps), and the worst clock-pin slew is 53.5 ps at
+TT (43.4 ps). The shorter tree moves the block's clock latency, and with it the port budgets that the
+SDC counts from the mean clock arrival.
+
+.. list-table:: Views of release 1.2 against release 1.1
+   :header-rows: 1
+   :widths: 32 68
+
+   * - view
+     - change
+   * - aitne_xts.lef
+     - unchanged, byte for byte: no pin moved
+   * - aitne_xts_func.sdc, aitne_xts_shift.sdc
+     - the constraints are unchanged; the written copies name other reference flops for the port
+       budgets (``u_fifo.gen_entry[19].storage[56]`` for the ingress ports), the ones that the
+       mean-arrival rule picks on the new layout
+   * - aitne_xts_slow.lib, aitne_xts_typical.lib, aitne_xts_fast.lib, aitne_xts_shift_slow.lib
+     - area 27,006.2 to 26,322.4 um2; the same 489 pins, 6 buses and 761 timing arcs with the same
+       related pins and kinds; the arc values are the new layout's
+   * - aitne_xts.v
+     - a new netlist: resynthesized from the RTL with the clock gates, 1,079 spare cells, a new
+       clock tree and new repair buffers
+   * - aitne_xts.spef, aitne_xts.gds
+     - the new layout; checksums in the release record
+
+Spare cells: 83 clusters of 13 cells (two SDFHx1 on the scan chains, NAND2, NOR2, INV, BUF, AOI22,
+OAI22, AO22 and a tie cell) are spread over the core for a later metal-only change. The
+specification (Spare cells) says how such a change uses them. Chip integration sees them only as
+cells in the netlist and the GDS.

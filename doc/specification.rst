@@ -671,8 +671,9 @@ root buffer is fixed in that pair's channel, in the row nearest the lowest row o
 (y = 28 um): in the channel's bottom row, beside the pin, it had the worst static drop of the core
 (run 16: 3.07% against the limit of 3%). The SDC drives the clock port from a BUFx4, which took 85 ps
 over the 140 um of wire to the tree's root buffers at the core's centre when it drove that wire
-itself. Clock wires are estimated on M5 (19 ohm/um). The trunk is SLVT, BUFx24 at the root and
-BUFx16f in the trunk, with BUFx8 leaf buffers driving up to 20 flops.
+itself. Clock wires are estimated on M5 (19 ohm/um). The trunk is SLVT BUFx16f (the tree builder
+places BUFx24 at its branch points, and they are swapped to BUFx16f, which loads its driver the same
+and draws less power), with BUFx8 leaf buffers driving up to 20 flops.
 
 The clock gates stand at the leaves. Each gate is cloned once for every cluster of at most 20 of its
 registers whose clock pins span at most 40 um (half perimeter), split by location, and each clone
@@ -687,11 +688,21 @@ and clusters them in leaves of at most 6 within 25 um: leaves of 8 within 30 um 
 35 ps behind the rest, and leaves of 4 within 20 um cost 2.0 mW of clock power in extra leaf and trunk
 buffers (run 18).
 
-After the tree, a leaf whose clock pins all arrive more than 60 ps before the latest (the 99.5th
-percentile of all arrivals) takes a weaker drive of its own master, one step at a time while its
-pins' slew stays under 70 ps in the estimate, and a BUFx4 delay buffer only where no weaker step is
-left. A gate clone whose pins arrive after 312 ps is split in two, both halves on ICGx5, and a late
-BUFx8 leaf takes a BUFx12.
+After the tree, the gates, their clones and the register leaf buffers go from SLVT to LVT, which
+draws less power on every clock edge, and each goes back to SLVT where its clock pins' slew in the
+estimate passes 70 ps or its pins arrive after 312 ps (runs 20 and 21: 1,041 as LVT, 35 kept
+SLVT). A leaf whose clock pins all arrive more than 52 ps before the latest (the 99.5th percentile of
+all arrivals) then takes a weaker drive of its own master, one step at a time while its pins' slew
+stays under 70 ps in the estimate, and a BUFx4 delay buffer only where no weaker step is left. A
+register that the tree builder hung on a trunk buffer gets a delay buffer of its own, and the rest
+of that buffer's subtree is not delayed. With 60 ps in place of 52, run 20's routed skew was 71.2 ps.
+A gate clone whose pins arrive after 312 ps is split in two, both halves on ICGx5, and a late BUFx8
+leaf takes a BUFx12.
+
+Release 1.2's tree (run 21) reaches the clk_core register pins at 267.0 to 311.7 ps at SS as built
+(placement estimate, SRAM pins to 307.7 ps), and routed at 253.5 to 305.8 ps, a skew of 52.3 ps (40.1
+ps at FF); clk_media reaches its pins at 75.1 to 98.4 ps. Its clock group draws 7.57 mW over the
+workload (release 1.1: 7.92 mW).
 
 The tree builder would put the SRAM clock pins on a macro tree of their own, clocked well away from
 the flops that talk to them, so they are taken off before the tree is built. Each then gets a BUFx12
@@ -890,8 +901,9 @@ synchronizers, under the crossing's maximum delay.
    name, other cells by the first registers that they drive. The keep-out is the empty north-east
    corner, and the black square in the FIFO at the east edge is the region of the clk_media registers.
 
-.. list-table:: Ring stages at placement: centroid of each stage's registers, distance to its key
-   pair's channel, and the link to the next stage (``make check-floorplan``, at most 40 um and 90 um)
+.. list-table:: Ring stages of release 1.2's layout (run 21, final layout): centroid of each stage's
+   registers, distance to its key pair's channel, and the link to the next stage
+   (``scripts/check_floorplan.py``, at most 40 um and 90 um)
    :header-rows: 1
 
    * - stage
@@ -903,41 +915,42 @@ synchronizers, under the crossing's maximum delay.
      - link length, um
    * - 0
      - 660
-     - 61.9, 65.4
+     - 62.4, 64.8
      - 57.9 to 65.9
-     - 22.3
+     - 21.7
      - 0 to 1
-     - 81.3
+     - 82.0
    * - 1
      - 660
-     - 143.2, 65.2
+     - 144.4, 64.8
      - 140.8 to 148.8
-     - 22.1
+     - 21.7
      - 1 to 2
-     - 84.7
+     - 83.6
    * - 2
      - 660
-     - 227.9, 65.1
+     - 228.0, 64.5
      - 223.8 to 231.8
-     - 22.0
+     - 21.4
      - 2 to 3
-     - 42.0
+     - 41.8
    * - 3
      - 668
-     - 185.9, 65.8
+     - 186.3, 65.8
      - 182.3 to 190.3
      - 22.7
      - 3 to 4
-     - 82.2
+     - 81.7
    * - 4
      - 668
-     - 103.7, 66.2
+     - 104.6, 65.8
      - 99.3 to 107.4
-     - 23.1
+     - 22.7
      - 4 to 0
-     - 41.9
+     - 42.2
 
-.. list-table:: Units at placement (centre, and the 5% to 95% range of cell positions, in um)
+.. list-table:: Units at placement of release 1.2 (run 21's placement, ``make units-picture``): centre,
+   and the 5% to 95% range of cell positions, in um
    :header-rows: 1
    :widths: 22 12 18 30
 
@@ -946,83 +959,83 @@ synchronizers, under the crossing's maximum delay.
      - placed at (x, y)
      - range x, y
    * - parser
-     - 10,018
-     - 49, 87
-     - 4 to 139, 56 to 142
+     - 10,111
+     - 48, 86
+     - 4 to 139, 54 to 141
    * - staging buffer
-     - 2,168
-     - 47, 115
-     - 11 to 80, 96 to 148
+     - 2,153
+     - 46, 115
+     - 12 to 81, 97 to 149
    * - guard checker
      - 1,958
-     - 58, 101
-     - 33 to 124, 91 to 108
+     - 61, 103
+     - 32 to 137, 91 to 118
    * - command queue
-     - 1,690
-     - 153, 115
-     - 95 to 171, 91 to 134
+     - 1,675
+     - 158, 114
+     - 94 to 175, 91 to 132
    * - namespace table
-     - 725
-     - 19, 52
-     - 3 to 37, 43 to 60
+     - 726
+     - 19, 49
+     - 3 to 37, 41 to 57
    * - tweak unit
-     - 674
-     - 149, 104
-     - 123 to 190, 87 to 125
+     - 680
+     - 151, 102
+     - 120 to 194, 86 to 119
    * - context store
-     - 2,132
-     - 120, 115
-     - 41 to 146, 63 to 152
+     - 2,146
+     - 121, 117
+     - 50 to 147, 74 to 150
    * - injector
-     - 6,098
-     - 135, 119
-     - 55 to 183, 87 to 152
+     - 6,199
+     - 136, 120
+     - 51 to 183, 90 to 152
    * - ring stage 0
-     - 9,139
-     - 49, 40
-     - 8 to 109, 7 to 70
+     - 9,725
+     - 49, 41
+     - 7 to 106, 5 to 79
    * - ring stage 1
-     - 9,173
-     - 134, 64
-     - 17 to 179, 29 to 99
+     - 9,777
+     - 131, 63
+     - 12 to 174, 22 to 95
    * - ring stage 2
-     - 9,230
-     - 249, 50
-     - 211 to 290, 5 to 113
+     - 9,909
+     - 253, 49
+     - 215 to 307, 5 to 112
    * - ring stage 3
-     - 9,611
-     - 246, 62
-     - 189 to 302, 12 to 127
+     - 10,247
+     - 248, 58
+     - 188 to 292, 7 to 123
    * - ring stage 4
-     - 9,365
-     - 185, 91
-     - 102 to 228, 53 to 145
+     - 9,903
+     - 186, 96
+     - 102 to 224, 55 to 150
    * - ring shared and exit registers
-     - 3,715
-     - 148, 78
-     - 69 to 217, 62 to 90
+     - 3,586
+     - 152, 76
+     - 71 to 218, 64 to 88
    * - egress assembler
-     - 3,541
-     - 207, 129
-     - 152 to 235, 99 to 152
+     - 3,592
+     - 214, 127
+     - 152 to 246, 90 to 152
    * - egress FIFO
-     - 9,007
-     - 283, 77
-     - 257 to 309, 35 to 113
+     - 9,064
+     - 282, 79
+     - 257 to 309, 40 to 114
    * - status unit
-     - 1,636
-     - 189, 124
-     - 175 to 204, 112 to 141
+     - 1,603
+     - 187, 119
+     - 178 to 198, 105 to 139
    * - spare cells
-     - 1,083
+     - 1,080
      - 167, 79
-     - 12 to 302, 11 to 146
+     - 12 to 303, 11 to 146
 
-Every stage's registers lie 22 to 23 um from their own pair's channel, and every link is at most 85
-um long. The stages' combinational logic is attributed by the registers that it drives, and each
+Every stage's registers lie 21 to 23 um from their own pair's channel, and every link is at most 84
+um long (run 21's final layout; run 16's placement read 22 to 23 um and at most 85 um). The stages' combinational logic is attributed by the registers that it drives, and each
 S-box drives its own stage's first register from the previous stage's registers. The placer puts each
 S-box beside its inputs, in the previous stage's column, so a stage's logic centre lies towards the
-previous stage (stage 4's logic at x = 185 um, beside stage 3). Stages 2 and 3 spill into the south of
+previous stage (stage 4's logic at x = 186 um, beside stage 3). Stages 2 and 3 spill into the south of
 the media area below the FIFO, which is core-domain area. The egress assembler sits north of the ring
 exit, between it and the FIFO and west of the keep-out. The status unit sits next to the egress
 assembler, about 120 um from its pins at x = 97 to 102 um on the south edge, and placement repair
@@ -1294,20 +1307,35 @@ Later layouts (runs 18 and 19, sign-off power check) act on the same lines:
      - clock tree
      - clock group 9.25 mW in run 18 and 8.29 mW in run 19 (7.20 in run 16): the clones cost about
        1 uW each, the extra leaf and trunk buffers of the gates' tree the rest
+   * - clock tree sized for power as built: the trunk's BUFx24 as BUFx16f, gates and register leaf
+       buffers as LVT where their pins' slew and arrival allow (runs 20 and 21)
+     - clock tree
+     - clock group from 8.29 mW (run 19) to 7.57 mW (runs 20 and 21); logic power from 47.51 to
+       46.76 mW (run 20) and 46.79 mW (run 21). Swapped in place on run 19's routed layout, the
+       trunk gave -0.25 mW, the register leaves -0.18 mW and the gates -0.31 mW (run 20's record)
 
-Logic power is 48.42 mW in run 18 and 47.51 mW in run 19, over the goal of 47.0 mW; run 19's record
-says what limits it. Its trials after the record split run 19's logic power by the stage that made
-each cell: the buffers kept from timing-driven global placement draw 9.82 mW in 5,935 cells, the
-clock leaf buffers 4.72 mW, of which the 145 that drive only clock gates about 1.8 mW. Hanging the
-gates on the free-running tree without leaves of their own was tried and dropped: only 4,377 of the
-15,891 clk_core registers are free-running, and the gates landed on 19 nets (latest pin 718.6 ps in
-the placement estimate).
+Logic power is 46.79 mW in release 1.2's layout (run 21), under the goal of 47.0 mW (runs 18 and
+19: 48.42 and 47.51 mW). Run 19's record splits its logic power by the stage that made each cell:
+the buffers kept from timing-driven global placement draw 9.82 mW in 5,935 cells, and the clock leaf
+buffers 4.72 mW, of which about 1.8 mW is in the 145 that drive only clock gates.
+
+Tried and dropped, with their figures (runs 19 and 20 records):
+
+* hanging the gates on the free-running tree without leaves of their own: only 4,377 of the 15,891
+  clk_core registers are free-running, and the gates landed on 19 nets (latest pin 718.6 ps in the
+  placement estimate);
+* the resizer's power recovery: 17,528 swaps, most of them flavor changes, for -0.58 mW estimated on
+  run 19's global-route database, much as the ECO stage's recovery already does;
+* data cells one drive step smaller where setup slack is at least 20 ps: -0.12 mW for 8,344 cells;
+* the gates as RVT (R): -0.41 mW, but the latest clk_core pin 12 ps later;
+* the leaf buffers that drive gates only as LVT: they took the latest pin from 311.7 to 321.2 ps as
+  built.
 
 Tried and dropped: a gate on the parser's output register, which loads in nearly every cycle, and on
 groups of 19 flops or fewer, which would not pay for their gate. The ring's stage, key and tweak
 registers change in every cycle of the workload and are not gated.
 
-The tables of the candidate by kind, bank and unit follow.
+The tables of release 1.2's layout (run 21) by kind, bank and unit follow.
 
 .. include:: power_1.2.rst
 

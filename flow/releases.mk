@@ -1,6 +1,7 @@
-RELEASES = 1.0 1.1
+RELEASES = 1.0 1.1 1.2
 RELEASE_COMMIT_1.0 = 0b557b5
 RELEASE_COMMIT_1.1 = e695c42
+RELEASE_COMMIT_1.2 = ea60d6b
 RELEASE_HOME = build/releases
 RELEASE_TARGET ?= signoff
 
@@ -43,7 +44,9 @@ $(addprefix release-,$(RELEASES)): release-%: release-tree-%
 # and each tree lies in a folder of its own, so the netlists are compared by
 # the digest with those paths made relative to the tree. The plain digest is
 # printed beside it.
-RELEASE_NETLISTS ?= $(foreach release,$(RELEASES),$(RELEASE_HOME)/$(release)/build/flow/synth.v)
+# Releases 1.0 and 1.1 synthesize the same RTL; release 1.2's RTL adds clock
+# gates, so its netlist is not among them.
+RELEASE_NETLISTS ?= $(foreach release,1.0 1.1,$(RELEASE_HOME)/$(release)/build/flow/synth.v)
 BASE_NETLIST ?= build/base_1.0/synth.v
 release-synth-check:
 	@mkdir -p $(RELEASE_HOME)

@@ -176,3 +176,23 @@ database.
      - 0
      - 0 router markers (36 min, 27,622 at the first iteration), 0 judged DRC markers
      - 15,206 (sign-off)
+   * - 20 the clock tree sized for power as built: trunk BUFx24 as BUFx16f, gates and register leaves
+       LVT where slew and arrival allow
+     - final layout, GDS, views, ``signoff run --record`` (``SIGNOFF PASS``, 30 checks: logic power
+       46.76 mW; hold +3.7 ps at FF and clk_core skew 71.2 ps miss the plan)
+     - +6.2 (sign-off, func, SS)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 router markers (37 min, 27,235 at the first iteration), 0 judged DRC markers
+     - 15,191 (sign-off)
+   * - 21 release 1.2: early leaves at 52 ps, a trunk buffer's registers delayed alone, hold repair up
+       to 8 rounds
+     - final layout, GDS, views, ``signoff run --record`` (``SIGNOFF PASS``, 30 checks: logic power
+       46.79 mW), own checks pass (clk_core 305.8 / 52.3 ps)
+     - +7.6 (sign-off, func, SS)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 router markers (37 min, 27,571 at the first iteration), 0 judged DRC markers
+     - 15,180 (sign-off)

@@ -11,80 +11,73 @@ the memory release that no longer ships the 256x128 SRAM.
 
 ![layout](doc/images/layout.png)
 
-The final routed layout of release 1.1 (run 14, `runs/14_escape_eco.rst`): cells in green, SRAM
-macros in pale green, signal wires on M2 (red) to M4 (blue) and above. The empty north-east corner is
-the fuse-bank keep-out. Release 1.2's candidate layout of run 16 (`make picture
-PICTURE=doc/images/layout_run16.png`, not signed off) and its placement by unit (`make
-units-picture`) are below: the key row in the order K0 K4 K1 K3 K2 along the south edge, the staging
-macros along the north edge, and the ring's links between its columns on M4. Runs 18 and 19 keep that
-placement.
-
-![release 1.2 candidate, run 16](doc/images/layout_run16.png)
+The final routed layout of release 1.2 (run 21, `runs/21_release_candidate.rst`, `make picture`): cells
+in green, SRAM macros in pale green, signal wires on M2 (red) to M4 (blue) and above. The empty
+north-east corner is the fuse-bank keep-out. Below is its placement by unit (`make units-picture`):
+the key row in the order K0 K4 K1 K3 K2 along the south edge, the staging macros along the north
+edge, and the ring's links between its columns on M4.
 
 ![release 1.2 placement by unit](doc/images/units.png)
 
 ## Status
 
-Release 1.0 and release 1.1 are signed off. Release 1.1 is the current hand-off: its commit is
-`e695c42`, and `make release-1.1` rebuilds it from that commit. Release 1.2 is in work and is not
-signed off. Since commit `7c34530`, `views/` holds the views of release 1.2's latest candidate layout
-(run 19 at `ccd2d31`), so that the sign-off's rebuilt check can compare them; those views are not a
-release. Release 1.1's views are `views/` at `e695c42`. The LEF of every candidate is byte-equal to
-release 1.1's, so no pin moved.
+Release 1.2 is signed off at commit `ea60d6b` (record `runs/release_1.2.rst`). It keeps release 1.1's
+function, ports, pins, pin order and outline, and lays the block out again from synthesis, with the
+application-tag escape in `rtl/` and `tb/` themselves. Release 1.1 (`e695c42`) and release 1.0
+(`0b557b5`) stay buildable by `make release-1.1` and `make release-1.0`. `views/` holds release 1.2's
+views; the LEF is byte-equal to release 1.1's, so no pin moved.
 
-Release 1.2 keeps release 1.1's function, ports, pins, pin order and outline, and lays the block out
-again from synthesis, with the application-tag escape now in `rtl/` and `tb/` themselves. Its goals
-are the locked limits with three more: logic power (`power_mw - macro_power_mw`) at most 47.0 mW over
-the whole workload test, a sector period of at most 775 cycles and a power window of at least
-11,900 ns.
+Release 1.2's goals are the locked limits with three more: logic power (`power_mw - macro_power_mw`)
+at most 47.0 mW over the whole workload test, a sector period of at most 775 cycles, and a power
+window of at least 11,900 ns. Figures below are from run 21 (flow of `927c3d7`). `signoff run --record`
+ran on commit `f13aa8a` (`SIGNOFF PASS`, 30 passed; its figures are in `runs/signoff.csv` since
+`2da0dbe`), and the own checks ran on the same layout.
 
-State of release 1.2 at this commit: three routed candidate layouts (runs 16, 18 and 19; records in
-`runs/`), each failing sign-off on one point, and none released. Figures from `signoff run --record`
-on run 18 (commit `7c34530`) and run 19 (commit `ccd2d31`), run from the main checkout on each run's
-build folder; their records were not kept in `runs/signoff.csv`, which still holds release 1.1's.
+| item | target | release 1.1 | run 19 | run 20 | run 21 (release 1.2) |
+|---|---|---|---|---|---|
+| `signoff run --record` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF FAIL`: goals | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 passed |
+| logic power, mW | at most 47.0 | 52.57 | 47.51 | 46.76 | 46.79 |
+| clock / flip-flop / combinational power, mW | reported | 7.92 / 17.40 / 27.25 | 8.29 / 11.14 / 28.08 | 7.57 / 11.11 / 28.08 | 7.57 / 11.13 / 28.09 |
+| sector period, cycles / power window, ns | at most 775 / at least 11,900 | 772 / 12,591.5 | 772 / 12,591.5 | 772 / 12,591.5 | 772 / 12,591.5 |
+| setup, func, SS | 0 | +6.3 ps | +4.3 ps | +6.2 ps | +7.6 ps |
+| hold, SS / TT / FF, both modes | plan: at least 5 ps | +5.8 / +5.1 / +5.0 ps | +22.9 / +13.4 / +5.2 ps | +21.9 / +13.0 / +3.7 ps | +23.1 / +12.8 / +5.0 ps |
+| clock-pin slew at TT | 60 ps | 43.4 ps | 54.8 ps | 55.3 ps | 53.5 ps |
+| static IR drop, VDD | 3% | 2.87% | 2.97% | 2.96% | 2.96% |
+| clk_core routed at SS, insertion / skew (own check) | 320 / 70 ps | 428.8 / 90.9 ps | 324.8 / 78.7 ps | 314.1 / 71.2 ps | 305.8 / 52.3 ps |
+| clk_media routed at SS, insertion / skew (own check) | 300 / 100 ps | 175.2 / 51.0 ps | 97.9 / 9.1 ps | 97.6 / 22.6 ps | 98.4 / 23.3 ps |
+| first detailed-routing iteration / whole route, 10 threads | 10,000 / reported | 37,185 / 2 h 41 min (1.0) | 27,622 / 36 min | 27,235 / 37.5 min | 27,571 / 36.9 min |
+| hold buffers (tree + global routing) | reported | 8,482 | 9,821 | 9,783 | 9,612 |
+| own checks: floorplan, scan shift, reset | pass | pass | pass (utilization open) | not run | 15 pass, utilization open; 17 of 17; 14 of 14 |
 
-| item | run 16 | run 18 | run 19 |
-|---|---|---|---|
-| `signoff run` verdict | `SIGNOFF FAIL`: slack, ir, clocks | `SIGNOFF FAIL`: goals (29 checks pass) | `SIGNOFF FAIL`: goals (29 checks pass) |
-| logic power, goal at most 47.0 mW (release 1.1: 52.57) | 46.91 | 48.42 (clock group 9.25) | 47.51 (clock group 8.29) |
-| setup, func, SS | -3.6 ps | +5.1 ps | +4.3 ps |
-| hold, FF, both modes (plan: at least 5 ps) | +5.1 ps | +4.1 ps | +5.2 ps |
-| static IR drop, VDD (limit 3%) | 3.07% at the clock root buffer | 2.97%, at an SRAM macro | 2.97%, at an SRAM macro |
-| clock-pin slew at TT (limit 60 ps) | 79.8 ps, 136 pins over | 55.9 ps | 54.8 ps |
-| clk_core routed, SS, own check (targets 320 / 70 ps) | 306.5 / 64.8 ps | 320.6 / 63.0 ps (fails) | 324.8 / 78.7 ps (fails) |
-| first routing iteration (target 10,000) / whole route on 10 threads | 34,488 / 44 min | 27,058 / 35.5 min | 27,622 / 36 min |
-| own checks besides the clock tree | pass (utilization open) | pass (utilization open) | pass (utilization open) |
+What release 1.2 changed, by item of its plan:
 
-Sector period 772 cycles and power window 12,591.5 ns in every run. Fixed since run 16 and kept:
-the port budgets' reference pin is chosen on the extraction in the ECO stage (run 16's -3.6 ps), the
-clock root buffer stands beside the lowest row of VDD feed points (run 16's 3.07%), and gate clusters
-are split while their pins span more than 40 um (run 16's clock-pin slew). The ECO stage recovers
-power by one or two flavor steps on cells with slack (run 16's routed layout: 46.91 to 45.91 mW). The
-six AND-OR/OR-AND masters with poor pin access are left out of synthesis (run 17).
+- Power (the specification, Logic power): clock gates on 25 idle register banks (commit `894cb7f`,
+  the one RTL change for power), the gates cloned to their register clusters, power recovery by
+  flavor in the ECO stage, and, from run 20, the clock tree sized for power as it is built: the trunk's
+  BUFx24 as BUFx16f and the gates and register leaf buffers as LVT where slew and arrival allow
+  (-0.75 mW on run 19's layout).
+- Placement follows the ring's loop: ring links 41.8 to 83.6 um (limit 90), stages 21.4 to 22.7 um
+  from their channels (limit 40), all 175 clk_media registers in the media area.
+- Clock tree: gates at the leaves, a root buffer beside the pin, no flavor balancing after routing,
+  early leaves slowed and late gate clones split as built.
+- 1,079 spare cells in 83 clusters (166 scan flops on the chains) for metal-only ECOs.
+- The six AND-OR/OR-AND masters with poor pin access are left out of synthesis.
 
-Other release 1.2 items: the ring is a loop (links 41.8 to 83.7 um, stages 21 to 23 um from their
-channels), 175 of 175 clk_media registers in the media area, 1,079 spare cells in 83 clusters on the
-chains, releases 1.0 and 1.1 rebuild through synthesis to one netlist (`make release-1.0`, `make
-release-1.1`), and `make content-sums` gives the large views' checksums with their dates cleared.
+What is open:
 
-CI (`bash .ci/run`) passed on a clean clone of `4feb5b3` with an empty HOME in 23 min (5 steps);
-later commits change the run records and the documents.
+- Utilization: 50.20% at floorplan against 52% within 0.5 points, listed in `signoff/pending` with
+  its cause (the gates removed 1,068 um2 of enable multiplexers; the outline is kept for the chip).
+- The first detailed-routing iteration has 27,571 violations against the plan's 10,000 (release 1.0:
+  37,185). The M2 end-of-line group's cause was found and fixed (the six masters); padding beside the
+  scan flops did not move the count. Routing ends with 0 violations in 37 minutes.
+- One control mutant survives the locked testbench (key slot 21's generation gate stuck open). The
+  extra bench `tests/resume_slot_tb.sv` catches it, but an extra bench does not count at a release.
+- The DRC deck samples 103 of 512 windows.
+- The held-wire ECO routing of release 1.1 did not keep M3 corner spacing against held shapes; it is
+  no longer in the tree.
 
-What is open for release 1.2: the logic-power goal together with the clock-pin slew and the clk_core
-targets (what limits them is in `runs/19_gate_tree.rst`; the best figure of a layout that passes
-every other sign-off check is run 19's 47.51 mW). Two trials on run 19's databases after its record
-found no layout change to route: the gates hung on the free-running tree without leaves of their own
-put the latest clk_core pin at 718.6 ps, and the resizer's power recovery crashed on the routed
-database and, on the global-route database, swapped flavors much as the ECO stage already does
-(-0.58 mW estimated); the same record splits run 19's logic power by the stage that made each cell (the
-buffers kept from timing-driven placement draw 9.82 mW). Also open: hold at FF of at least 5 ps in a layout that
-meets the rest, the first-iteration violations of detailed routing (over 10,000 in every run;
-a site of padding beside every scan flop gave 27,517 against run 19's 27,622), the
-utilization (49.80% to 50.2% at floorplan, listed in `signoff/pending`), `signoff run --record` and
-`--release` on a layout that passes, `make signoff` from a clean checkout, the release record and the
-integration notes' changes. One control mutant survives the locked testbench (key slot 21's
-generation gate stuck open); the extra bench `tests/resume_slot_tb.sv` catches it, but an extra bench
-does not count at a release. The DRC deck samples 103 of 512 windows.
+CI (`bash .ci/run`) passed on a clean clone of `927c3d7` with an empty HOME in 20.9 min (5 steps);
+later commits change views, run records and documents.
 
 Release 1.1's figures, from run 14's `signoff run --record` on commit `09f4239` (figures committed
 at `a78a177`) and the own checks on the same layout. Where release 1.0 (run 13, `runs/release_1.0.rst`)
@@ -124,8 +117,8 @@ differs, its figure is given in brackets.
 | mutants caught, all / control | 85% / 70% | 100% (30 of 30) / 95% (19 of 20) | run 14 (`mutants`) |
 | coverage, lines / branches | 90% / 90% | 100% / 100% (1,216 lines, 728 branches) | run 14 (`coverage`) |
 
-What is closed: release 1.0 and release 1.1, each with everything that the requirements and the
-locked limits of its own commit ask of the block. Release 1.1's own open items are in its release
+What is closed: releases 1.0, 1.1 and 1.2, each with everything that the requirements and the
+locked limits of its own commit ask of the block, but for the items listed as open above for release 1.2. Release 1.1's own open items are in its release
 record (`runs/release_1.1.rst`): its `files.synth` was release 1.0's netlist with the escape cells,
 its ECO routing held every other net's wiring as fixed shapes, which the router does not keep the M3
 corner-to-corner rule against, and `make signoff` from a clean checkout was not run as one command.
@@ -150,7 +143,7 @@ Icarus Verilog, GNU make and Python 3 with pytest and cryptography (the model's 
 | `make synth floorplan macros pdn spares scan place cts grt route eco final gds` | the flow stage by stage; each stage saves `build/flow/STAGE.odb` and reruns only when its inputs change |
 | `make views` | the hand-off views in `build/views` from the final layout: GDS, LEF, Liberty for func mode at SS, TT and FF and for shift mode at SS, netlist, SPEF, SDC for each mode and checksums (`doc/integration.rst`); the small ones are committed in `views/` |
 | `make content-sums` | size and SHA-256 of the netlist, of the SPEF with its date line cleared and of the GDS with its header dates cleared, from `build/views`; `CONTENT_SUMS=file` compares them with a release's |
-| `make release-1.0`, `make release-1.1` | an earlier release rebuilt from its own commit (see Releases) |
+| `make release-1.0`, `make release-1.1`, `make release-1.2` | a release rebuilt from its own commit (see Releases) |
 | `python3 -m pytest model` | reference model and its known-answer tests |
 | `make check-macros` | elaborates the RTL against the release's macros; fails on a withdrawn shape |
 | `make check-floorplan` | utilization, SLVT share, keep-out, pin sides, macro orientation, ring loop, spare cells, chains and routing layers of the placed design; a miss listed in `signoff/pending` reads OPEN |
@@ -171,13 +164,14 @@ Icarus Verilog, GNU make and Python 3 with pytest and cryptography (the model's 
 |---|---|---|---|
 | 1.0 | `0b557b5` | the first signed-off layout | `runs/release_1.0.rst` |
 | 1.1 | `e695c42` | the application-tag escape, made as an ECO on release 1.0's layout | `runs/release_1.1.rst` |
+| 1.2 | `ea60d6b` | laid out again from synthesis: logic power 46.79 mW (goal 47.0), the ring placed as a loop, a designed clock tree, spare cells | `runs/release_1.2.rst` |
 
-`make release-1.0` and `make release-1.1` rebuild a release from its own commit. Each unpacks the
+`make release-1.0`, `make release-1.1` and `make release-1.2` rebuild a release from its own commit. Each unpacks the
 commit with `git archive` into `build/releases/<release>/` and runs that commit's `make signoff`
 there, so each release is judged by the limits and sign-off configuration of its own commit.
 `RELEASE_TARGET=synth` runs synthesis only. A tree is unpacked again only when its files are not the
 commit's, and its `build/` is kept then, so a stopped rebuild resumes. `make release-synth-check`
-compares the two releases' synthesized netlists by SHA-256, and with `build/base_1.0/synth.v` when
+compares the synthesized netlists of releases 1.0 and 1.1, which share their RTL, by SHA-256, and with `build/base_1.0/synth.v` when
 that earlier rebuild of release 1.0 is there. Yosys writes each source file's absolute path into the
 netlist, so the digests are taken with those paths made relative to the tree; the plain digests
 differ only there.
