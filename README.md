@@ -76,8 +76,8 @@ What is open:
 - The held-wire ECO routing of release 1.1 did not keep M3 corner spacing against held shapes; it is
   no longer in the tree.
 
-CI (`bash .ci/run`) passed on a clean clone of `927c3d7` with an empty HOME in 20.9 min (5 steps);
-later commits change views, run records and documents.
+CI (`bash .ci/run`) passed on a clean clone of `679f90a` with an empty HOME in 21.4 min (5 steps),
+and before on `927c3d7` (20.9 min); the later commits change this line only.
 
 Release 1.1's figures, from run 14's `signoff run --record` on commit `09f4239` (figures committed
 at `a78a177`) and the own checks on the same layout. Where release 1.0 (run 13, `runs/release_1.0.rst`)
