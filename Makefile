@@ -298,3 +298,6 @@ signoff: views
 
 # rebuilds of earlier releases from their release commits
 include flow/releases.mk
+
+# release 1.3, the unchecked flag
+include flow/unchecked.mk

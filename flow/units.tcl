@@ -6,28 +6,28 @@ set dbu [$block getDbUnitsPerMicron]
 
 # units, legend text and palette entry
 set units {
-  parser   "parser"               0
-  staging  "staging buffer"       2
-  guard    "guard checker"        7
-  cmdq     "command queue"        3
+  parser   "parser"               1
+  staging  "staging buffer"      10
+  guard    "guard checker"       11
+  cmdq     "command queue"       16
   nstable  "namespace table"     12
-  tweak    "tweak unit"           1
-  context  "context store"       19
-  injector "injector"            17
-  stage0   "ring stage 0"        10
-  stage1   "ring stage 1"         8
-  stage2   "ring stage 2"        16
-  stage3   "ring stage 3"        13
-  stage4   "ring stage 4"         5
+  tweak    "tweak unit"          15
+  context  "context store"        3
+  injector "injector"            13
+  stage0   "ring stage 0"         7
+  stage1   "ring stage 1"        28
+  stage2   "ring stage 2"        25
+  stage3   "ring stage 3"        17
+  stage4   "ring stage 4"         0
   keys     "key stores"          18
-  ring     "ring shared"         15
-  egress   "egress assembler"    25
+  ring     "ring shared"         19
+  egress   "egress assembler"     5
   fifo     "egress FIFO"         14
-  status   "status unit"         11
-  spares   "spare cells"          4
-  reset    "reset synchronizers"  9
-  clock    "clock tree"          22
-  other    "unattributed"        20
+  status   "status unit"          2
+  spares   "spare cells"         26
+  reset    "reset synchronizers" 23
+  clock    "clock tree"           6
+  other    "unattributed"         8
 }
 set tops {
   u_parser parser u_staging staging u_guard guard u_cmdq cmdq
