@@ -141,8 +141,8 @@ ir-map:
 	python3 scripts/ir_map.py build/signoff/aitne_xts/ir 0.7 3 $(IR_MAP)
 
 # continuous integration: model tests, sign-off of the function on the RTL
-# and testbench, and the flow through placement with its early sign-off and
-# floorplan check
+# and testbench (release 1.2's and the unchecked patch's), and the flow
+# through placement with its early sign-off and floorplan check
 CI_OUT = build/ci
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants,faults
 .PHONY: ci
@@ -152,7 +152,10 @@ ci:
 	@step() { name=$$1; shift; echo "ci: $$name"; if "$$@" > $(CI_OUT)/$$name.log 2>&1; then echo "pass $$name" >> $(CI_OUT)/steps; tail -n 3 $(CI_OUT)/$$name.log; \
 	  else echo "fail $$name" >> $(CI_OUT)/steps; tail -n 40 $(CI_OUT)/$$name.log; fi; }; \
 	step model python3 -m pytest -q model; \
+	step unchecked-source $(MAKE) --no-print-directory unchecked-source; \
+	step unchecked-model python3 -m pytest -q -p no:cacheprovider $(UNCHECKED_SRC)/model; \
 	step function signoff run signoff/aitne_xts.toml --only $(SIGNOFF_FUNCTION) --out $(CI_OUT)/function -j 4 & \
+	step unchecked-function signoff run signoff/aitne_xts_unchecked.toml --only $(SIGNOFF_FUNCTION) --out $(CI_OUT)/unchecked-function -j 4 & \
 	step flow $(MAKE) --no-print-directory place NUM_CORES=8; \
 	wait; \
 	step early signoff run signoff/aitne_xts.toml --early $(OUT)/place.odb --out $(CI_OUT)/early; \
@@ -175,8 +178,9 @@ RESET_NETLIST ?=
 check-scan:
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift $(SCAN_DB)
 
+RESET_RTL ?= rtl
 check-reset:
-	FLOW_HOME=$(FLOW_HOME) python3 scripts/reset_xcheck $(RESET_NETLIST)
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/reset_xcheck --rtl $(RESET_RTL) $(RESET_NETLIST)
 
 # clock trees, then setup and hold repair with propagated clocks
 .PHONY: cts
@@ -264,12 +268,13 @@ content-sums:
 # layers, scan shift through every chain, known control outputs after
 # reset, clock insertion and skew
 FINAL_DIR ?= $(OUT)
+FINAL_RTL ?= rtl
 .PHONY: check-final check-clock-tree signoff
 check-final: views
 	TMPDIR=/tmp ORFS_VARS=$(ORFS_VARS) openroad -no_init -no_splash -exit -python \
 	  scripts/check_floorplan.py $(FINAL_DIR) flow/config.mk final
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FINAL_DIR)/final.odb
-	$(MAKE) --no-print-directory check-reset RESET_NETLIST=$(FINAL_DIR)/final.v
+	$(MAKE) --no-print-directory check-reset RESET_NETLIST=$(FINAL_DIR)/final.v RESET_RTL=$(FINAL_RTL)
 	$(MAKE) --no-print-directory check-clock-tree CLOCK_DIR=$(FINAL_DIR)
 
 # static IR-drop study of a grid variant (scripts/ir_study.tcl), a diagnosis

@@ -256,3 +256,34 @@ limits. Rows marked open are not yet closed by a signed-off layout of release 1.
      - The outline stays. Release 1.2 starts at 49.80% to 50.20% (run 21: 50.20%): 1,068 um2 less cell area than the 1.1 RTL
        (the gated banks' enable multiplexers) and 144 um2 of spare cells. Listed in the pending list.
      - floorplan check (utilization)
+   * - Q1
+     - Status-only words are pushed with the stale application tag at the record queue's head, so an
+       unqualified escape test sets bit 6 in a code 6, 7 or 8 word after escaped sectors.
+     - serious
+     - Bit 6 is a sector word's with the application tag 0xFFFF (qualified by write_pi).
+     - ECO bench, escape run (code 6, 7 and 8 words after eight escaped sectors; the unqualified form
+       fails it, run 22)
+   * - Q2
+     - The read multiplexer's taps load read_pointer, which drives the block's tightest status paths.
+     - serious, open
+     - Every loaded path's slack is reported against release 1.2's; a spare buffer at a tap that costs
+       slack.
+     - ECO timing report (run 22: read_pointer[0] +26.8 to -4.6 ps, not yet buffered)
+   * - Q3
+     - Incremental routing moves neighbours and clock trunks, which frozen does not compare.
+     - serious, open
+     - Only the change's nets are routed, every other net held; the own clock-tree check on the ECO
+       layout.
+     - run 22 (held wiring, 93 nets routed); the M3 corner-spacing finding is still seen, and the clock
+       check and frozen figures are not run yet
+   * - Q4
+     - equiv against a flat resynthesis of the patched RTL remaps far cones and leaves points undecided.
+     - serious, open
+     - files.synth is release 1.2's netlist with the same scripted edit; rtl against the patched RTL.
+     - make unchecked-netlist; equiv not yet passed (run 22)
+   * - Q5
+     - The DRC deck samples a fifth of the windows, so most changed windows go unchecked.
+     - serious, open
+     - Every changed window is named (scripts/mask_diff) and its coverage by draws recorded
+       (scripts/drc_windows).
+     - run 22: 100 changed windows named, no draw run yet

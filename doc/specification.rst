@@ -558,6 +558,17 @@ outcome is as follows.
 - Codes 3 and 4 come from the injector and still apply to an escaped sector, with its new guard
   inverted.
 
+Release 1.3 reports the escape in bit 6 of the status word (unchecked). The egress assembler tests the
+application tag of the end record at the head of its queue when it writes the sector's PI beat (write_pi),
+and passes the result to the status unit with the pushed word. A status-only word is pushed while
+write_pi is low, so its bit 6 is 0 even though the record queue's head can still hold the 0xFFFF of an
+earlier escaped sector. The status unit keeps the bit of each of its eight entries in a register on the
+free-running clock, loaded by the entry's write enable, and copies the bit of the entry at the read
+pointer into one more register every cycle. That register drives status_data[6]. It equals the head
+entry's bit whenever status_valid is high, because status_valid is low in the cycle after a pop and a
+pushed word is offered no earlier than two cycles after its push. None of these registers has a reset,
+and status_data[6] is unknown after reset until the first word is offered.
+
 
 Resets
 ======

@@ -283,7 +283,7 @@ set masters {
 }
 if {$netlist_only} {
   set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] unchecked_tie]
-  set synth_tie [odb::dbNet_create $block unchecked_tie]
+  set synth_tie [odb::dbNet_create $block unchecked_low]
   [$tie findITerm L] connect $synth_tie
   set clock_net [[$block findBTerm clk_core] getNet]
   set scan_en_net [[$block findBTerm scan_en] getNet]
@@ -362,7 +362,7 @@ foreach item $change {
 [$status_buffer findITerm A] connect [dict get $outputs status]
 dict set changed [$tie_net getName] $tie_net
 if {$netlist_only} {
-  dict unset changed unchecked_tie
+  dict unset changed unchecked_low
 }
 
 # spare list: used by cell of the change, and those left by kind
@@ -580,8 +580,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} $line -> bx1 by1 bx2 by2 layer]} {
       incr markers
       set touches 0
-      foreach source $sources {
-        regsub {^net:} $source {} source
+      # the names keep their escaped brackets, so the line is not read as a list
+      foreach {- source} [regexp -all -inline {net:(\S+)} $sources] {
         if {[dict exists $changed $source]} {
           set touches 1
         }

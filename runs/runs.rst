@@ -196,3 +196,11 @@ database.
      - 0
      - 0 router markers (37 min, 27,571 at the first iteration), 0 judged DRC markers
      - 15,180 (sign-off)
+   * - 22 release 1.2 rebuilt from a clean clone; the first unchecked ECO on its spare cells
+     - ECO layout (51 spares, 93 nets, metal and vias only), not signed off
+     - -322.1 (ECO timing script, func, SS)
+     - not summed
+     - +5.0 (FF)
+     - 0
+     - 0 router markers (232 s); 5 markers of the router's check on the change's nets
+     - unchanged (no cell added)

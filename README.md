@@ -21,6 +21,20 @@ edge, and the ring's links between its columns on M4.
 
 ## Status
 
+Release 1.3, status word bit 6 (unchecked) as a metal-only ECO on release 1.2's spare cells, is in
+progress and not released (run 22, `runs/22_unchecked_eco.rst`, on the tree of `3fb88a2` and the
+commit after it). Release 1.2 rebuilt from a clean clone equals its record by content (netlist and GDS;
+the SPEF by checksum, with its size now counted with the date emptied). The function patch
+(`eco/unchecked.patch`, applied by `make unchecked-source`) passes design, bench, coverage, mutants and
+faults of `signoff/aitne_xts_unchecked.toml`, and its bench kills the slot 21 control mutant. The
+first ECO layout (`make unchecked`: 51 spare cells, 93 nets, 0 router violations, metal and vias only,
+100 DRC windows changed) misses setup at SS by 322 ps on the escape test, which taps the FIFO's late
+write data, and by 4.6 ps on the read-pointer tap. The router's check left an M3 corner-spacing marker
+and four M2 end-of-line markers on the change's nets, and equiv did not run (a name clash in the edited
+netlist, since fixed). Sign-off of the ECO, its record and release, the own checks, the DRC draws and
+the one-command `make signoff` from a fresh clone are open. `make`, `views/` and `make signoff` stay
+release 1.2's.
+
 Release 1.2 is signed off at commit `ea60d6b` (record `runs/release_1.2.rst`). It keeps release 1.1's
 function, ports, pins, pin order and outline, and lays the block out again from synthesis, with the
 application-tag escape in `rtl/` and `tb/` themselves. Release 1.1 (`e695c42`) and release 1.0
