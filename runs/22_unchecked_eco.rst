@@ -142,7 +142,8 @@ What failed or went unchecked
   so no name matched. Names are now read by pattern; the fix was tried on that report's line and
   matches fifo_data[28], but the stage was not run again.
 - ``equiv`` of the first ECO netlist stopped in Yosys: the added tie cell and its net had the same name.
-  The net is now ``unchecked_low``; the netlist was not made again.
+  The net is now ``unchecked_low``. The edited netlist, made again from the run's spare list, reads in
+  Yosys without error; equiv itself was not run again.
 - The stage's database was lost when a later start of the stage (after those two edits) was stopped;
   the DEF, GDS, netlist, SPEF and timing reports of the run remain in the build folder.
 - No ``signoff run`` of the whole ECO configuration, no ``--record`` or ``--release``, no own checks
