@@ -90,8 +90,9 @@ What is open:
 - The held-wire ECO routing of release 1.1 did not keep M3 corner spacing against held shapes; it is
   no longer in the tree.
 
-CI (`bash .ci/run`) passed on a clean clone of `679f90a` with an empty HOME in 21.4 min (5 steps),
-and before on `927c3d7` (20.9 min); the later commits change this line only.
+CI (`bash .ci/run`) passed on a clean clone of `4bf91b9` with an empty HOME in about 24 min (8 steps,
+now with the unchecked patch's model tests and function checks), and before on `679f90a` (21.4 min);
+the later commits change the run 22 record and this line only.
 
 Release 1.1's figures, from run 14's `signoff run --record` on commit `09f4239` (figures committed
 at `a78a177`) and the own checks on the same layout. Where release 1.0 (run 13, `runs/release_1.0.rst`)
