@@ -48,15 +48,10 @@ proc pin_net {inst pin} {
 }
 
 # existing nets of the change
-# fifo_data[31:16] carries the end record's application tag while
-# fifo_sector_last (write_pi) is high, so the escape test reads them there.
-set nets [dict create]
-for {set bit 16} {$bit < 32} {incr bit} {
-  dict set nets tag$bit [find_net "fifo_data\[$bit\]"]
-}
-
-# write_pi is fifo_sector_last, stored in bit 137 of each FIFO entry; the
-# repair buffers ahead of those flops are passed over
+# A net that the final layout's repair made a buffered copy of: the change
+# may tap the named copy, which has slack to spare, after checking that only
+# buffers lie between it and the root; the synthesized netlist has the root
+# alone.
 proc buffer_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -70,13 +65,47 @@ proc buffer_root {net} {
     set net [pin_net $inst A]
   }
 }
-dict set nets write_pi [buffer_root [pin_net [find_inst "u_fifo.gen_entry\[0\].storage\[137\]\$_DFF_P_"] D]]
-puts "eco: write_pi is [[dict get $nets write_pi] getName]"
+proc tap {root copy} {
+  global netlist_only
+  if {$netlist_only} {
+    return $root
+  }
+  set net [find_net $copy]
+  if {[buffer_root $net] ne $root} {
+    error "eco: $copy is not a buffered copy of [$root getName]"
+  }
+  puts "eco: [$root getName] is tapped at its copy $copy"
+  return $net
+}
+# write_pi is fifo_sector_last, stored in bit 137 of each FIFO entry; the
+# repair buffers ahead of those flops are passed over
+set write_pi [buffer_root [pin_net [find_inst "u_fifo.gen_entry\[0\].storage\[137\]\$_DFF_P_"] D]]
+puts "eco: write_pi is [$write_pi getName]"
+
+# The escape test reads the application tags held in the end-record queue's
+# two entries (bits 47:32 of each), whose flops hold QN, the bit inverted,
+# and selects the head's by queue_read. Release 1.3's first ECO read
+# fifo_data[31:16] instead, which carries the tag only late in the cycle; its
+# third read the terms write_pi & head_app_tag[bit] inside fifo_data, which
+# come as late, since write_pi does.
+set nets [dict create]
+for {set q 0} {$q < 2} {incr q} {
+  for {set bit 0} {$bit < 16} {incr bit} {
+    dict set nets app_n${q}_$bit [pin_net [find_inst "u_egress.gen_queue\[$q\].entry\[[expr {32 + $bit}]\]\$_DFF_P_"] QN]
+  }
+}
+# queue_read, inverted at the flop's QN
+set queue_read_n [pin_net [find_inst "u_egress.queue_read\$_SDFFE_PN0P_"] QN]
+dict set nets queue_read_n [tap $queue_read_n net15152]
+dict set nets write_pi [tap $write_pi net10633]
+
 for {set entry 0} {$entry < 8} {incr entry} {
   dict set nets enable$entry [pin_net [find_inst "u_status.gen_entry\[$entry\].u_gate.u_icg"] ENA]
 }
-for {set bit 0} {$bit < 3} {incr bit} {
-  dict set nets pointer_n$bit [pin_net [find_inst "u_status.read_pointer\[$bit\]\$_SDFFE_PN0P_"] QN]
+# the read pointer, inverted at the flops' QN; release 1.3's first ECO
+# tapped the flops' own nets, which cost read_pointer[0] 31 ps
+foreach bit {0 1 2} copy {net13506 net13495 net13480} {
+  dict set nets pointer_n$bit [tap [pin_net [find_inst "u_status.read_pointer\[$bit\]\$_SDFFE_PN0P_"] QN] $copy]
 }
 
 # the buffer of status_data[6], which reads the block's tie-low net
@@ -94,7 +123,7 @@ puts "eco: status_data\[6\] buffer [$status_buffer getName] reads [$tie_net getN
 # inverted, so each flop's D comes from an inverting multiplexer.
 set makers {
   nand2 {{nand A B} {aoi A1 A2} {oai A1 B1}}
-  nor2  {{nor A B}}
+  nor2  {{nor A B} {aoi A1+A2 B1+B2}}
   and2  {{ao A1 A2}}
   inv   {{inv A} {nand A+B} {nor A+B}}
   imux  {{aoi A1 B1 A2 B2} {oai B1 A1 A2 B2}}
@@ -105,18 +134,26 @@ set makers {
 # inputs of imux: select, select inverse, input when selected, other input,
 # for out = !(select ? one : other). The OAI22 form reads the select at B1
 # and its inverse at A1.
-set stand_in {nand2/aoi 12 nand2/oai 12 inv/nand 12 inv/nor 12}
+set stand_in {nand2/aoi 12 nand2/oai 12 nor2/aoi 12 inv/nand 12 inv/nor 12}
 
-# escape test of the pushed word
+# escape test of each queue entry's tag: all ones, from the inverted bits
+# nor2 gives a pair's AND, nand2 a quad's NAND, nor2 an eight's AND and
+# nand2 the sixteen's NAND (all_n)
 set change {}
-for {set pair 0} {$pair < 8} {incr pair} {
-  lappend change [list pair$pair nand2 [list tag[expr {16 + 2 * $pair}] tag[expr {17 + 2 * $pair}]]]
+for {set q 0} {$q < 2} {incr q} {
+  for {set pair 0} {$pair < 8} {incr pair} {
+    lappend change [list tag${q}_pair$pair nor2 [list app_n${q}_[expr {2 * $pair}] app_n${q}_[expr {2 * $pair + 1}]]]
+  }
+  for {set quad 0} {$quad < 4} {incr quad} {
+    lappend change [list tag${q}_quad$quad nand2 [list tag${q}_pair[expr {2 * $quad}] tag${q}_pair[expr {2 * $quad + 1}]]]
+  }
+  lappend change [list tag${q}_half0 nor2 [list tag${q}_quad0 tag${q}_quad1]] [list tag${q}_half1 nor2 [list tag${q}_quad2 tag${q}_quad3]]
+  lappend change [list tag${q}_all_n nand2 [list tag${q}_half0 tag${q}_half1]]
 }
-for {set quad 0} {$quad < 4} {incr quad} {
-  lappend change [list quad$quad nor2 [list pair[expr {2 * $quad}] pair[expr {2 * $quad + 1}]]]
-}
-lappend change {half0 nand2 {quad0 quad1}} {half1 nand2 {quad2 quad3}}
-lappend change {ones nor2 {half0 half1}} {push and2 {ones write_pi}}
+# the head's test, by queue_read, and the flag of the pushed word
+lappend change {queue_read inv {queue_read_n}}
+lappend change {head imux {queue_read queue_read_n tag1_all_n tag0_all_n}}
+lappend change {push and2 {head write_pi}}
 
 # entry bits: a flop on the free-running clock holds its bit while the
 # entry's clock gate is closed
@@ -174,7 +211,7 @@ proc distance {a b} {
 # Placement order: the status flop by its output buffer, then the cells next
 # to existing pins, then the rest by the cells that they connect.
 set order {status}
-foreach pattern {pair* enable_n* entry_d* entry? pointer?} {
+foreach pattern {tag?_pair* enable_n* entry_d* entry? pointer?} {
   foreach item $change {
     set name [lindex $item 0]
     if {$name ni $order && [string match $pattern $name]} {
@@ -274,6 +311,142 @@ if {$netlist_only} {
     dict unset spares $best
     dict set assigned $name [list $best $kind $cluster]
   }
+
+  # Refinement: the greedy choice takes the nearest spare cell by cell, and
+  # the cells placed last land far from their neighbours (release 1.3's second
+  # ECO spread the second entry's escape test over four clusters, 98 ps
+  # short). Each cell is moved to a free spare, or swapped with a cell of the
+  # change whose spare can make its function, wherever that shortens the
+  # wires from its inputs and to its loads, by distance from driver to load
+  # (the tapped nets from their drivers), until no move shortens them.
+  set fixed [dict create status_out [center $status_buffer]]
+  set links [dict create]
+  foreach item $change {
+    lassign $item name function inputs
+    foreach input $inputs {
+      if {[dict exists $nets $input]} {
+        dict set fixed net:$input [net_point [dict get $nets $input]]
+        set input net:$input
+      }
+      dict lappend links $name $input
+      dict lappend links $input $name
+    }
+  }
+  dict lappend links status status_out
+  set where [dict create]
+  dict for {name item} $assigned {
+    dict set where $name [center [find_inst [lindex $item 0]]]
+  }
+  proc point_of {name} {
+    global fixed where
+    if {[dict exists $where $name]} {
+      return [dict get $where $name]
+    }
+    return [dict get $fixed $name]
+  }
+  proc kind_extra {function kind} {
+    global stand_in dbu
+    if {[dict exists $stand_in $function/$kind]} {
+      return [expr {[dict get $stand_in $function/$kind] * $dbu}]
+    }
+    return 0
+  }
+  proc can_make {function kind} {
+    global makers
+    foreach maker [dict get $makers $function] {
+      if {[lindex $maker 0] eq $kind} {
+        return 1
+      }
+    }
+    return 0
+  }
+  proc wire_cost {name point} {
+    global links
+    set cost 0
+    foreach other [dict get $links $name] {
+      set cost [expr {$cost + [distance $point [point_of $other]]}]
+    }
+    return $cost
+  }
+  set before 0
+  foreach item $change {
+    set before [expr {$before + [wire_cost [lindex $item 0] [point_of [lindex $item 0]]]}]
+  }
+  set moves 0
+  for {set pass 1} {$pass <= 20} {incr pass} {
+    set improved 0
+    foreach item $change {
+      lassign $item name function
+      lassign [dict get $assigned $name] spare kind cluster
+      set here [dict get $where $name]
+      set current [expr {[wire_cost $name $here] + [kind_extra $function $kind]}]
+      set best_gain 0
+      set best_move ""
+      # a free spare
+      dict for {free entry} $spares {
+        lassign $entry free_kind free_cluster free_inst
+        if {$free in $avoid || ![can_make $function $free_kind]} {
+          continue
+        }
+        set point [center $free_inst]
+        set gain [expr {$current - [wire_cost $name $point] - [kind_extra $function $free_kind]}]
+        if {$gain > $best_gain} {
+          set best_gain $gain
+          set best_move [list free $free]
+        }
+      }
+      # a swap with another cell of the change
+      foreach other_item $change {
+        lassign $other_item other other_function
+        if {$other eq $name} {
+          continue
+        }
+        lassign [dict get $assigned $other] other_spare other_kind
+        if {![can_make $function $other_kind] || ![can_make $other_function $kind]} {
+          continue
+        }
+        set there [dict get $where $other]
+        set old [expr {$current + [wire_cost $other $there] + [kind_extra $other_function $other_kind]}]
+        dict set where $name $there
+        dict set where $other $here
+        set new [expr {[wire_cost $name $there] + [wire_cost $other $here] + [kind_extra $function $other_kind] + [kind_extra $other_function $kind]}]
+        dict set where $name $here
+        dict set where $other $there
+        if {$old - $new > $best_gain} {
+          set best_gain [expr {$old - $new}]
+          set best_move [list swap $other]
+        }
+      }
+      if {$best_move eq ""} {
+        continue
+      }
+      lassign $best_move how target
+      if {$how eq "free"} {
+        lassign [dict get $spares $target] new_kind new_cluster new_inst
+        dict unset spares $target
+        dict set spares $spare [list $kind $cluster [find_inst $spare]]
+        dict set assigned $name [list $target $new_kind $new_cluster]
+        dict set where $name [center $new_inst]
+      } else {
+        set mine [dict get $assigned $name]
+        dict set assigned $name [dict get $assigned $target]
+        dict set assigned $target $mine
+        dict set where $name [dict get $where $target]
+        dict set where $target $here
+      }
+      incr moves
+      set improved 1
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  set after 0
+  foreach item $change {
+    set after [expr {$after + [wire_cost [lindex $item 0] [point_of [lindex $item 0]]]}]
+  }
+  puts [format "eco: refinement: %d moves in %d passes, wire by distance %.1f um to %.1f um (each wire counted from both ends)" \
+    $moves $pass [expr {double($before) / $dbu}] [expr {double($after) / $dbu}]]
 }
 
 # connections
@@ -550,19 +723,60 @@ proc clear_access_points {} {
 }
 
 # Rounds: the router keeps its spacing rules to held shapes, but not the
-# corner-to-corner rule of M3 (release 1.1's ECO broke it at seven places).
-# After each round the held wires are attached again and the router's own
-# check reads the box of the change; each marker that touches a net of the
-# change gets a 100 nm blockage on its layer, and the change is routed again.
-set blockages {}
-set rounds 4
+# corner rules of M3 (the convex-corner spacing and the corner end-of-line
+# keep-out): release 1.1's ECO broke the first at seven places, and release
+# 1.3's second ECO left both on its nets. After each round the held wires
+# are attached again and the router's own check reads the box of the change.
+# Each marker that touches a net of the change gets a keep-out of 200 nm on
+# its layer, a shape on the ground net that the router keeps its spacing to
+# in the next rounds, and the change is routed again with the router's next
+# seed. Blockages (dbObstruction) and shapes of a special net without pins
+# were tried first, and the router wired through both. The keep-outs are
+# taken out again before each check; the round's database is kept for
+# diagnosis.
+set keepouts {}
+set stream [open eco/unchecked_keepouts.txt]
+while {[gets $stream line] >= 0} {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  if {![regexp {^(M\d)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+\S} $line -> layer x1 y1 x2 y2]} {
+    error "eco: eco/unchecked_keepouts.txt: '$line' is not LAYER X1 Y1 X2 Y2 REASON"
+  }
+  lappend keepouts [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]
+}
+close $stream
+puts "eco: [llength $keepouts] keep-outs from eco/unchecked_keepouts.txt"
+proc place_keepouts {} {
+  global block keepouts tech
+  if {[llength $keepouts] == 0} {
+    return NULL
+  }
+  set swire [odb::dbSWire_create [$block findNet VSS] ROUTED]
+  foreach keepout $keepouts {
+    lassign $keepout layer x1 y1 x2 y2
+    odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+  }
+  return $swire
+}
+# Only the first round's router sees new shapes: in release 1.3's second ECO
+# the keep-outs added after a round, as blockages or as shapes, left the
+# next rounds' wiring unchanged at the markers. The keep-outs that a marker
+# calls for are therefore written into eco/unchecked_keepouts.txt, which the
+# first round reads, and the stage stops.
+set rounds 1
 for {set round 1} {$round <= $rounds} {incr round} {
   hold_nets
+  set keepout_wire [place_keepouts]
   global_route -allow_congestion -congestion_report_file $eco_dir/congestion_$round.rpt
   clear_access_points
   set route_start [clock seconds]
-  detailed_route -output_drc $eco_dir/route_drc_$round.rpt -or_seed 1 -droute_end_iter 30 -verbose 1
+  detailed_route -output_drc $eco_dir/route_drc_$round.rpt -or_seed $round -droute_end_iter 30 -verbose 1
   puts "eco: round $round, detailed routing took [expr {[clock seconds] - $route_start}] s"
+  if {$keepout_wire ne "NULL"} {
+    odb::dbSWire_destroy $keepout_wire
+  }
   release_nets
 
   lassign [change_box] x1 y1 x2 y2
@@ -599,21 +813,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {[llength $ours] == 0} {
     break
   }
-  set others [lsearch -all -inline -not -glob $ours {*Corner*}]
-  if {[llength $others] > 0} {
-    error "eco: [llength $others] markers on the change's nets that a blockage does not mend, such as [lindex $others 0]"
-  }
-  if {$round == $rounds} {
-    error "eco: [llength $ours] markers on the change's nets after $rounds rounds"
-  }
+  write_db $eco_dir/round_$round.odb
   foreach marker $ours {
     lassign $marker type layer bx1 by1 bx2 by2
     set cx [expr {($bx1 + $bx2) / 2.0}]
     set cy [expr {($by1 + $by2) / 2.0}]
-    set half [expr {max(0.05, max($bx2 - $bx1, $by2 - $by1) / 2.0 + 0.02)}]
-    lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
-      [expr {round(($cx - $half) * $dbu)}] [expr {round(($cy - $half) * $dbu)}] \
+    set half [expr {max(0.1, max($bx2 - $bx1, $by2 - $by1) / 2.0 + 0.05)}]
+    lappend keepouts [list $layer [expr {round(($cx - $half) * $dbu)}] [expr {round(($cy - $half) * $dbu)}] \
       [expr {round(($cx + $half) * $dbu)}] [expr {round(($cy + $half) * $dbu)}]]
+    puts [format "eco: keep-out %s %.2f %.2f %.2f %.2f for %s" $layer [expr {$cx - $half}] [expr {$cy - $half}] \
+      [expr {$cx + $half}] [expr {$cy + $half}] $type]
+  }
+  if {$round == $rounds} {
+    error "eco: [llength $ours] markers on the change's nets after $rounds rounds (keep-outs for eco/unchecked_keepouts.txt above)"
   }
   dict for {name net} $changed {
     if {[$net getWire] ne "NULL"} {
@@ -621,10 +833,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
 }
-foreach blockage $blockages {
-  odb::dbObstruction_destroy $blockage
-}
-puts "eco: [llength $blockages] blockages used and taken out"
+puts "eco: [llength $keepouts] keep-outs used and taken out"
 
 global_connect
 check_placement -verbose

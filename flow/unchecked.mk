@@ -37,7 +37,7 @@ unchecked-base: gds
 UNCHECKED_OPENROAD = $(subst STAGE_DIR=$(OUT),STAGE_DIR=$(UNCHECKED_DIR),$(OPENROAD))
 unchecked-route: unchecked-base
 	@mkdir -p $(UNCHECKED_DIR)
-	@key=$$(cat $(OUT)/final.key eco/unchecked.tcl eco/def_patches.py $(SHARED_TCL) | sha256sum | cut -d' ' -f1); \
+	@key=$$(cat $(OUT)/final.key eco/unchecked.tcl eco/unchecked_avoid.txt eco/unchecked_keepouts.txt eco/def_patches.py $(SHARED_TCL) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(UNCHECKED_DIR)/final.odb ] && [ "$$(cat $(UNCHECKED_DIR)/route.key 2>/dev/null)" = "$$key" ]; then \
 	  echo "unchecked-route: inputs unchanged"; \
 	else \
@@ -87,3 +87,13 @@ unchecked-netlist: synth unchecked-route
 	  grep '^eco:' $(UNCHECKED_DIR)/synth.log | head -3; \
 	  test -f $(UNCHECKED_DIR)/synth.v && echo $$key > $(UNCHECKED_DIR)/synth.key; \
 	fi
+
+# picture of the ECO: the used spare cells by cluster and the change's nets
+# on the final layout
+UNCHECKED_PICTURE ?= doc/images/unchecked_eco.png
+.PHONY: unchecked-picture
+unchecked-picture: unchecked-route
+	@awk '/^spare /{print "spare", $$3, $$4, $$5} /^net /{print}' $(UNCHECKED_DIR)/spares.txt > $(UNCHECKED_DIR)/change.txt
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(CURDIR)/$(UNCHECKED_DIR)/final.odb PICTURE_PNG=$(CURDIR)/$(UNCHECKED_PICTURE) \
+	  ECO_CHANGE=$(CURDIR)/$(UNCHECKED_DIR)/change.txt openroad -gui -no_init -no_splash -exit eco/picture.tcl > $(UNCHECKED_DIR)/picture.log 2>&1
+	@test -s $(UNCHECKED_PICTURE) || { cat $(UNCHECKED_DIR)/picture.log; exit 1; }
