@@ -141,8 +141,8 @@ ir-map:
 	python3 scripts/ir_map.py build/signoff/aitne_xts/ir 0.7 3 $(IR_MAP)
 
 # continuous integration: model tests, sign-off of the function on the RTL
-# and testbench (release 1.2's and the unchecked patch's), and the flow
-# through placement with its early sign-off and floorplan check
+# and testbench, and the flow through placement with its early sign-off and
+# floorplan check
 CI_OUT = build/ci
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants,faults
 .PHONY: ci
@@ -152,10 +152,7 @@ ci:
 	@step() { name=$$1; shift; echo "ci: $$name"; if "$$@" > $(CI_OUT)/$$name.log 2>&1; then echo "pass $$name" >> $(CI_OUT)/steps; tail -n 3 $(CI_OUT)/$$name.log; \
 	  else echo "fail $$name" >> $(CI_OUT)/steps; tail -n 40 $(CI_OUT)/$$name.log; fi; }; \
 	step model python3 -m pytest -q model; \
-	step unchecked-source $(MAKE) --no-print-directory unchecked-source; \
-	step unchecked-model python3 -m pytest -q -p no:cacheprovider $(UNCHECKED_SRC)/model; \
-	step function signoff run signoff/aitne_xts.toml --only $(SIGNOFF_FUNCTION) --out $(CI_OUT)/function -j 4 & \
-	step unchecked-function signoff run signoff/aitne_xts_unchecked.toml --only $(SIGNOFF_FUNCTION) --out $(CI_OUT)/unchecked-function -j 4 & \
+	step function signoff run signoff/aitne_xts.toml --only $(SIGNOFF_FUNCTION) --out $(CI_OUT)/function -j 6 & \
 	step flow $(MAKE) --no-print-directory place NUM_CORES=8; \
 	wait; \
 	step early signoff run signoff/aitne_xts.toml --early $(OUT)/place.odb --out $(CI_OUT)/early; \
@@ -304,5 +301,6 @@ signoff: views
 # rebuilds of earlier releases from their release commits
 include flow/releases.mk
 
-# release 1.3, the unchecked flag
-include flow/unchecked.mk
+# The unchecked flag's ECO (flow/unchecked.mk, eco/) was made on release 1.2's
+# layout and is outside this build: its stages run at the commit that the
+# README names.

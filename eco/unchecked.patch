@@ -186,20 +186,16 @@
    input  wire [5:0]  read_count,
  
    output wire        status_valid,
-@@ -18,17 +19,19 @@
- 
-   wire [41:0] word [0:7];
-   wire [11:0] position [0:7];
-+  wire [7:0]  unchecked;
-   reg  [2:0]  read_pointer;
-   reg  [2:0]  write_pointer;
+@@ -23,13 +24,15 @@
    reg  [3:0]  count;
    reg  [11:0] read_total;
    reg         head_released;
 +  reg         head_unchecked;
+   wire [7:0]  reached;
+   wire [7:0]  released;
++  wire [7:0]  unchecked;
  
    wire [41:0] head_word = word[read_pointer];
-   wire [11:0] head_distance = read_total - position[read_pointer];
  
    assign status_valid = head_released;
 -  assign status_data = {head_word[41:10], 4'd0, head_word[9:6], 2'd0, head_word[5:0]};
@@ -207,7 +203,7 @@
    assign pop = status_valid & status_ready;
  
    // queue
-@@ -38,6 +41,7 @@
+@@ -39,6 +42,7 @@
        wire        entry_clock;
        reg  [41:0] entry_word;
        reg  [11:0] entry_position;
@@ -215,7 +211,7 @@
  
        xts_clock_gate u_gate (
          .clk     (clk),
-@@ -51,8 +55,14 @@
+@@ -52,8 +56,14 @@
          entry_position <= push_position;
        end
  
@@ -227,10 +223,10 @@
        assign word[e] = entry_word;
        assign position[e] = entry_position;
 +      assign unchecked[e] = entry_unchecked;
-     end
-   endgenerate
  
-@@ -70,6 +80,25 @@
+       // The media side has read up to the entry's position. The 12-bit
+       // difference tells this only within 2,048 entries past the position,
+@@ -93,6 +103,25 @@
      end
    end
  
@@ -378,7 +374,7 @@
    endtask
  
    task automatic run_backpressure();
-@@ -1045,26 +1092,38 @@
+@@ -1068,26 +1115,38 @@
      builder.queue[builder.queue.size() - 1] = beat;
    endfunction
  
@@ -423,7 +419,7 @@
    task automatic run_escape();
      cycle_budget = 90000;
      record_outcomes = 1;
-@@ -1087,10 +1146,10 @@
+@@ -1110,10 +1169,10 @@
      builder.plan_sector(16'hffff, 0, 0);
      builder.write(4, 0, 1, builder.rnd(), 256);
      wait_idle();
@@ -438,7 +434,7 @@
  
      // escaped and checked sectors of one command
      builder.plan_sector(16'hffff, 1, 1);
-@@ -1124,7 +1183,7 @@
+@@ -1147,7 +1206,7 @@
      builder.write(31, 0, 1, builder.rnd(), 77);
      builder.write(31, 1, 0, builder.rnd(), 179);
      wait_idle();
@@ -447,7 +443,7 @@
      expect_sector("split in two, checked fffeh, both wrong", 31, 2, 16'hfffe);
  
      // resume that finishes an escaped sector and starts a checked one, and the reverse
-@@ -1137,7 +1196,7 @@
+@@ -1160,7 +1219,7 @@
      builder.plan_sector(16'hffff, 1, 1);
      builder.write(33, 1, 0, builder.rnd(), 125 + 256);
      wait_idle();
@@ -456,7 +452,7 @@
      expect_sector("after the resumed one, checked bfffh, wrong guard", 32, 1, 16'hbfff);
      expect_sector("resumed, checked 1234h, wrong reference tag", 33, 2, 16'h1234);
      expect_sector("after the resumed one, escaped, both wrong", 33, 0, 16'hffff);
-@@ -1157,9 +1216,10 @@
+@@ -1180,9 +1239,10 @@
      builder.write(42, 1, 0, builder.rnd(), 90);
      builder.write(42, 1, 0, builder.rnd(), 133);
      wait_idle();
@@ -469,7 +465,7 @@
  
      // truncated sectors are zero filled, pi included, so they are never escaped
      builder.plan_sector(16'hffff, 1, 1);
-@@ -1173,11 +1233,11 @@
+@@ -1196,11 +1256,11 @@
      builder.write(53, 0, 1, builder.rnd(), 100);
      builder.write(53, 1, 0, builder.rnd(), 156, 0, 20);
      wait_idle();
@@ -485,7 +481,7 @@
  
      // key not loaded: slot 12 has only k1, slot 13 only k2, slot 14 neither
      builder.plan_sector(16'hffff, 1, 1);
-@@ -1190,10 +1250,10 @@
+@@ -1213,10 +1273,10 @@
      builder.write(59, 0, 4, builder.rnd(), 100);
      builder.write(59, 1, 0, builder.rnd(), 156);
      wait_idle();
@@ -500,7 +496,7 @@
  
      // k1 reload between park and resume changes the generation, k2 reload does not
      builder.plan_sector(16'hffff, 1, 1);
-@@ -1210,12 +1270,42 @@
+@@ -1233,12 +1293,42 @@
      builder.key(2, 1, builder.schedule(1));
      builder.write(62, 1, 0, builder.rnd(), 156);
      wait_idle();
@@ -545,7 +541,7 @@
      $display("escape: %0d sectors checked, %s", outcomes_checked, tally_text());
    endtask
  
-@@ -1858,6 +1948,13 @@
+@@ -1881,6 +1971,13 @@
      escaped_reftag_wrong = 0;
      near_escape_sectors = 0;
      near_escape_tags = '0;
@@ -559,7 +555,7 @@
      egress_held_data = '0;
      egress_held_marks = '0;
      status_held = '0;
-@@ -1904,6 +2001,7 @@
+@@ -1927,6 +2024,7 @@
        fail("expected beats or status words left over");
      $display("run %s: %0d egress beats, %0d status words, %0d core cycles", test_name, egress_beats_seen,
               status_words_seen, core_cycles);

@@ -1,7 +1,9 @@
-# Release 1.3: the unchecked flag, a metal-only ECO on release 1.2's final
-# layout. rtl/, tb/, model/ and the flow stay release 1.2's, which the stages
-# above rebuild; the change to them is eco/unchecked.patch, applied to a copy
-# in build/unchecked/src.
+# Release 1.3's plan: the unchecked flag, a metal-only ECO on release 1.2's
+# final layout. This file is not included by the Makefile. Its stages from
+# unchecked-base on need release 1.2's layout and run at the commit that the
+# README names. eco/unchecked.patch applies to the current rtl/, tb/ and
+# model/: make -f Makefile -f flow/unchecked.mk unchecked-source writes the
+# patched copy in build/unchecked/src.
 UNCHECKED_DIR = build/unchecked
 UNCHECKED_SRC = $(UNCHECKED_DIR)/src
 

@@ -23,9 +23,10 @@ module xts_status_unit (
   reg  [3:0]  count;
   reg  [11:0] read_total;
   reg         head_released;
+  wire [7:0]  reached;
+  wire [7:0]  released;
 
   wire [41:0] head_word = word[read_pointer];
-  wire [11:0] head_distance = read_total - position[read_pointer];
 
   assign status_valid = head_released;
   assign status_data = {head_word[41:10], 4'd0, head_word[9:6], 2'd0, head_word[5:0]};
@@ -53,6 +54,28 @@ module xts_status_unit (
 
       assign word[e] = entry_word;
       assign position[e] = entry_position;
+
+      // The media side has read up to the entry's position. The 12-bit
+      // difference tells this only within 2,048 entries past the position,
+      // since an entry is at most 32 entries (the FIFO's depth) ahead of the
+      // read count when it is pushed.
+      wire [11:0] distance = read_total - entry_position;
+      assign reached[e] = ~distance[11];
+
+      // Sticky from the first cycle that the position is reached until the
+      // entry is pushed again, so that a released word stays released
+      // however far the media side reads past it.
+      reg entry_released;
+
+      always @(posedge clk)
+        if (!rst_n)
+          entry_released <= 1'b0;
+        else if (push & (write_pointer == e))
+          entry_released <= 1'b0;
+        else if (reached[e])
+          entry_released <= 1'b1;
+
+      assign released[e] = entry_released;
     end
   endgenerate
 
@@ -77,11 +100,12 @@ module xts_status_unit (
     else
       read_total <= read_total + {6'd0, read_count - read_total[5:0]};
 
-  // a word leaves once its sector's pi beat has been taken on the media side
+  // a word leaves once its sector's pi beat has been taken on the media side,
+  // and stays offered until it is taken
   always @(posedge clk)
     if (!rst_n)
       head_released <= 1'b0;
     else
-      head_released <= ~pop & (count != 4'd0) & (head_distance < 12'd2048);
+      head_released <= ~pop & (count != 4'd0) & (released[read_pointer] | reached[read_pointer]);
 
 endmodule

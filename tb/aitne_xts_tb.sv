@@ -964,6 +964,29 @@ module aitne_xts_tb;
     wait_idle();
     if (egress_holds != 0)
       fail($sformatf("%0d egress holds never made", egress_holds));
+
+    // eight sector words held back while a ninth sector reaches its last block
+    budget_start = core_cycles;
+    cycle_budget = 40000;
+    egress_mode = 0;
+    status_mode = 3;
+    for (int k = 0; k < 9; k++)
+      builder.write(36 + k, 0, 0, builder.rnd(), 256);
+    wait_core(9000);
+    status_mode = 0;
+    wait_idle();
+
+    // one sector word held back while parts that park send over 2,048 egress beats after its pi beat
+    status_mode = 3;
+    builder.write(45, 0, 1, builder.rnd(), 256);
+    for (int k = 0; k < 9; k++)
+      builder.write(46 + k, 0, 0, builder.rnd(), 255);
+    wait_core(9000);
+    status_mode = 0;
+    wait_idle();
+    for (int k = 0; k < 9; k++)
+      builder.write(46 + k, 1, 0, 0, 1);
+    wait_idle();
   endtask
 
   task automatic run_errors();
