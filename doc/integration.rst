@@ -191,20 +191,23 @@ Clocks and resets
      - period
      - notes
    * - clk_core
-     - 1.000 ns
+     - 1.000 ns or slower
      - functional clock, 10 ns in scan test
    * - clk_media
-     - 1.250 ns
+     - 1.250 ns or slower
      - asynchronous to clk_core, 10 ns in scan test
    * - rst_core_n, rst_media_n
      - async
-     - active low, at least 2.5 ns long, either one resets both domains
+     - active low, at least 2.5 ns long (one core period plus one media period plus 0.25 ns), either
+       one resets both domains
 
 The clocks cross inside the block only through the egress FIFO's Gray pointers and the media reset
 state, each through a two-flop synchronizer. The reset ports clear the two reset synchronizers
 asynchronously and are bounded by a maximum delay of 1 ns with no hold check, so the chip may drive
 them from any clock or none. The 2.5 ns minimum is derived for the functional periods (one core and one
 media period, 2.25 ns, with a margin) in the specification's section on the minimum reset length.
+Either clock may run slower than its rated period, at any ratio to the other; a reset then lasts at
+least one core period plus one media period plus 0.25 ns.
 
 
 Scan

@@ -23,7 +23,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.000 ns
+     - core clock, 1.000 ns or slower
    * - rst_core_n
      - in
      - 1
@@ -33,7 +33,7 @@ Ports
      - in
      - 1
      -
-     - media clock, 1.250 ns
+     - media clock, 1.250 ns or slower
    * - rst_media_n
      - in
      - 1
@@ -160,7 +160,8 @@ Ports
      - half period
      - half period
 
-In shift mode both clocks run at 10 ns and scan_en is high. Chains 0 to 14 are clocked by clk_core and
+Either clock may run slower than its rated period, at any ratio to the other. In shift mode both clocks
+run at 10 ns and scan_en is high. Chains 0 to 14 are clocked by clk_core and
 chain 15 by clk_media. The scan flops have only an inverting output, so a chain inverts the bit at
 every flop.
 
@@ -168,12 +169,14 @@ Transfers and resets
 --------------------
 
 An offered egress beat or status word stays on the port unchanged until it is taken, except at a reset.
-The host likewise holds an offered ingress beat unchanged until it is taken. A continuation header is
+egress_valid and status_valid never depend on egress_ready and status_ready in the same cycle. The host
+likewise holds an offered ingress beat unchanged until it is taken. A continuation header is
 taken like any beat, and the beats behind it wait at the port (ingress_ready low) until every earlier
 block has been loaded into the ring, every earlier packet has been fully processed and the parked
 context has been read.
 
-Both reset inputs are asserted asynchronously and must stay low for at least 2.5 ns. Either input
+Both reset inputs are asserted asynchronously and must stay low for at least 2.5 ns, or, with slower
+clocks, one core period plus one media period plus 0.25 ns. Either input
 resets both domains. ingress_ready and egress_valid fall as soon as either input falls, so no transfer
 is made at the edge where reset is applied. ingress_ready stays low until both domains are out of
 reset. A beat or word in flight at the reset is lost, and the media write buffer sees a part without
@@ -419,7 +422,8 @@ Egress
 ======
 
 Every sector is sent as 256 ciphertext beats (blocks 0 to 255 in order) and one PI beat. A part is a
-run of beats of one sector sent without interruption. A sector that comes with one command is one part
+run of beats of one sector with no beat of another part between them; egress_valid may be low between
+its beats. A sector that comes with one command is one part
 of 257 beats. A sector split across commands is sent as several parts, in the order of the commands,
 and only the part that ends the sector carries the PI beat. Parts appear on egress in the order in
 which their commands arrived at ingress, and every beat carries its markers and egress_tag.
@@ -519,7 +523,8 @@ Status
    * - 3
      - key not loaded
      - K1 or K2 of the sector's key slot is not loaded
-     - written, new guard inverted
+     - written, new guard inverted; the ciphertext is undefined, and the new guard covers the
+       ciphertext as sent
    * - 4
      - key changed
      - a resumed sector's K1 generation differs from the one at the park
@@ -539,7 +544,8 @@ Status
    * - 8
      - packet error
      - unknown type, zero length, a key packet that is not 9 beats or a namespace packet that is not 1
-       beat (dropped), or a write packet longer than its header (surplus discarded after the command)
+       beat (dropped), or a write packet longer than its header (surplus discarded after the command).
+       A zero-length continuation reports code 8 alone, whether or not its tag has a park.
      - none
 
 The application tag 0xFFFF is the escape value of Type 1 protection (SBC-3, Section 4.22). A sector
@@ -558,8 +564,10 @@ has it at 0. Releases 1.0 to 1.2 send bit 6 as 0.
 
 A sector with several faults reports the largest of codes 1 to 5 that apply to it. A status-only word
 carries the tag of its header, or 0 when the packet has no tag, and a drive LBA of 0. Codes 6 to 8 are
-always status-only. Code 5 is status-only when the truncated packet has no open sector (its last block
-ended a sector, or no block was received).
+always status-only. Code 5 is status-only when the truncated packet has no open sector (every sector that
+it reached got its PI, or no block was received). A sector is open until its PI is received, so a packet
+cut after a sector's block 255 and before its PI completes that sector with a zero PI and sends a sector
+word with code 5.
 
 One status word is sent for every sector, after the media side has read its PI beat. A parked part sends
 no status, and the sector's word comes when its last part's PI beat has been read. Status-only words are

@@ -44,13 +44,13 @@ command on the same tag (a continuation), and the sector's running state is park
      - by design
    * - sustained sector period, core cycles
      - 900
-     - 771
+     - 771 within a command; 3 more at each new command (774 for back-to-back one-sector commands)
    * - resume latency, core cycles (see `Resume latency`_)
      - 6
      - 4 to 6
 
-At 771 cycles a slice carries 4,096 bytes every 771 ns. The four slices of the controller then carry
-about 21 GB/s against the 18 GB/s that the controller needs.
+At 771 cycles a slice carries 4,096 bytes every 771 ns (774 ns for one-sector commands). The four
+slices of the controller then carry about 21 GB/s against the 18 GB/s that the controller needs.
 
 
 Data path
@@ -337,7 +337,10 @@ while the current sector's data is still entering. It does so as soon as the cur
 fewer data blocks left and the next sector is known. The next sector is known when it belongs to the
 same command, or when the next command in the queue is a new write. A tweak block loaded at t leaves
 the ring in cycle t+30, while the 12 remaining data blocks hold the next sector's first block back to
-t+39 at least, so no gap opens between sectors in a sustained run.
+t+39 at least, so no gap opens between the sectors of one command in a sustained run. A change of
+command costs one load slot, three cycles: when a command's last block is picked at t, its end record
+is taken at t+2 and the next command is popped at t+3, so that command's first block is picked at t+6.
+Back-to-back one-sector commands therefore run at 774 cycles a sector, two-sector commands at about 772.
 
 The look-ahead does not pass a key command, because the tweak must be encrypted under the key schedule
 that is current when its sector runs. Nor does it pass a continuation, because a resumed sector
@@ -358,6 +361,14 @@ and one status-queue entry for each sector, taken at its last block. A tweak blo
 Credits return when the media side reads the entries. When egress_ready or status_ready is held low,
 the credits run out, the injector stops loading, the staging buffer fills and ingress_ready falls. The
 blocks already in the ring always find their room.
+
+Each status entry records its FIFO position, the FIFO's write count after the entry's last beat. The
+status unit extends the FIFO's 6-bit read count to 12 bits and sets the entry's released flag in the
+first cycle that the read count reaches the position, which it tells from the sign of the 12-bit
+difference. The flag stays set until the entry is pushed again, so a released word stays offered
+however far the media side reads past it (parked parts keep flowing while status_ready is low). The
+credits keep a pushed entry's position within about 32 entries of the read count, far inside the 2,048
+that the sign tells apart, so the difference never reads as reached before the position is read.
 
 A credit comes back about 42 core cycles after the load that took it. The loop is made of the 29 cycles
 from load to exit register, the assembler's registers, the FIFO write, the write pointer's two-flop
