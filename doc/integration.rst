@@ -109,10 +109,25 @@ running north to south over the whole core. VDD straps are centred at x = 10.48 
 The static IR-drop figure assumes one bump for each rail every 43.2 um in x (every fourth strap of the
 rail) and 50.3 um in y, fed at the M9 strap under it: VDD at x = 10.48 um + k x 43.2 um (k = 0 to 6) and
 at x = 302.08 um, VSS at x = 26.68 um + k x 43.2 um (k = 0 to 6), each at y = 28.0, 78.3 and 128.6 um.
-With ideal sources there, run 13 measured 2.87% on VDD and 2.27% on VSS at 140.3 mW (TT,
-workload activity, 3 mW per SRAM macro). The requirements allow 3% per rail in all, so the chip's drop
-from its supply to these bumps must stay within the rest: 0.13% on VDD and 0.73% on
-VSS. A chip whose bumps lie farther apart or off the straps must give the block's grid feed points at
+With ideal sources there, the sign-off's IR check (TT, workload activity, 3 mW per SRAM macro)
+gives the block's own drop below. The requirements allow 3% per rail in all, drops adding, so the
+chip's drop from its supply to these bumps must stay within the rest.
+
+.. list-table:: Static IR drop of the block and the chip's share
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - layout
+     - block's drop, VDD / VSS
+     - chip's share, VDD / VSS
+   * - release 1.2, the hand-off (run 21's sign-off)
+     - 2.96% (20.7 mV) / not recorded
+     - 0.04% (0.3 mV) / not known
+   * - run 23, release 1.2.1's layout (sign-off run without record)
+     - 2.95% (20.7 mV) / 2.69% (18.8 mV)
+     - 0.05% (0.35 mV) / 0.31% (2.2 mV)
+
+Release 1.2's VSS drop was not kept from its sign-off; run 23's layout has the same grid and bumps. A chip whose bumps lie farther apart or off the straps must give the block's grid feed points at
 least as dense as these.
 
 

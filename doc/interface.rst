@@ -560,7 +560,7 @@ Bit 6 of the status word (unchecked) marks such a sector, so that the controller
 written without a PI check. It is 1 in a sector's word whose ending PI carries 0xFFFF, whatever its code
 (codes 3 and 4 can still apply), and 0 in every other sector's word. A truncated sector's word has it at
 0, since the zero bytes that fill the sector give an application tag of 0x0000. A status-only word always
-has it at 0. Releases 1.0 to 1.2 send bit 6 as 0.
+has it at 0. Releases 1.0 to 1.2.1 send bit 6 as 0.
 
 A sector with several faults reports the largest of codes 1 to 5 that apply to it. A status-only word
 carries the tag of its header, or 0 when the packet has no tag, and a drive LBA of 0. Codes 6 to 8 are

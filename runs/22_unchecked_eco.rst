@@ -148,3 +148,38 @@ What failed or went unchecked
   the DEF, GDS, netlist, SPEF and timing reports of the run remain in the build folder.
 - No ``signoff run`` of the whole ECO configuration, no ``--record`` or ``--release``, no own checks
   of the ECO layout and no DRC draws were run.
+
+Later attempts
+--------------
+
+Three more attempts were made on the same rebuilt base, with the ECO timing script as above. Their
+build folders were lost with the machine, so only the figures below remain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - setup, SS
+     - router markers on the change's nets
+   * - 2
+     - the escape test from the end-record queue's registers (two entries' tags selected by
+       queue_read, closed with write_pi): 68 spares, 128 nets
+     - -98.4 ps (the tag trees scatter over clusters c08r06 to c10r07)
+     - 0 after four spares were avoided and the M3 corner at (195.50, 88.12) kept out
+   * - 3
+     - the test as the AND of write_pi and the head's application tag on the B input of the
+       AND-OR cells that drive fifo_data[31:16]: 50 spares, 90 nets
+     - -246.0 ps (write_pi's copies have +64.7 ps in release 1.2)
+     - 0
+   * - 4
+     - attempt 2 with a placement refinement that moves gates to free spares or swaps them by star wire
+       length (5,121.7 to 4,105.8 um estimated)
+     - not timed: the timing run was stopped with the session
+     - 0 (first round, 203 s)
+
+Hold stayed at +23.2 / +12.8 / +5.0 ps in attempt 2, and status_data[6] had +242.3 ps setup. The
+scripts of attempt 4 are at commit ``fd65738``, where ``make unchecked`` runs them on release 1.2's
+layout. The next layout came from synthesis with the status
+unit mended (run 23), so the ECO, whose scripts name release 1.2's nets, no longer applies to the
+hand-off; ``eco/unchecked.patch`` is kept in step with the RTL.

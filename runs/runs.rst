@@ -204,3 +204,12 @@ database.
      - 0
      - 0 router markers (232 s); 5 markers of the router's check on the change's nets
      - unchanged (no cell added)
+   * - 23 the status-release mend (per-entry released flag), laid out from synthesis
+     - final layout, GDS, views; own checks pass (utilization open); a whole ``signoff run`` without
+       record, see the run record
+     - +6.6 (ECO stage, func, SS)
+     - 0
+     - +3.6 (FF, ECO stage)
+     - 0
+     - 0 router markers (1 h 43 min, 27,382 at the first iteration)
+     - 23,879 (synthesis, with the macros)

@@ -21,19 +21,36 @@ edge, and the ring's links between its columns on M4.
 
 ## Status
 
-Release 1.3, status word bit 6 (unchecked) as a metal-only ECO on release 1.2's spare cells, is in
-progress and not released (run 22, `runs/22_unchecked_eco.rst`, on the tree of `3fb88a2` and the
-commit after it). Release 1.2 rebuilt from a clean clone equals its record by content (netlist and GDS;
-the SPEF by checksum, with its size now counted with the date emptied). The function patch
-(`eco/unchecked.patch`, applied by `make unchecked-source`) passes design, bench, coverage, mutants and
-faults of `signoff/aitne_xts_unchecked.toml`, and its bench kills the slot 21 control mutant. The
-first ECO layout (`make unchecked`: 51 spare cells, 93 nets, 0 router violations, metal and vias only,
-100 DRC windows changed) misses setup at SS by 322 ps on the escape test, which taps the FIFO's late
-write data, and by 4.6 ps on the read-pointer tap. The router's check left an M3 corner-spacing marker
-and four M2 end-of-line markers on the change's nets, and equiv did not run (a name clash in the edited
-netlist, since fixed). Sign-off of the ECO, its record and release, the own checks, the DRC draws and
-the one-command `make signoff` from a fresh clone are open. `make`, `views/` and `make signoff` stay
-release 1.2's.
+Release 1.2 (`ea60d6b`) is the hand-off, and it has a defect: its status unit takes an offered status
+word back once the media side has read more than 2,047 egress FIFO entries past the word's position,
+and the block then hangs. Eight sector words waiting behind a held status_ready do it, and so do parked
+parts, which keep flowing while status_ready is low. The locked testbench's backpressure run has both
+cases; on release 1.2's RTL it fails ("status_valid fell before its word was taken").
+
+- The mend is in `rtl/` (commit `353cb9e`): each of the status unit's eight entries keeps a released
+  flag, set when the read count reaches its position and cleared at its next push, so a released word
+  stays offered until it is taken. The egress credits, the RTL's other modular window, are bounded by
+  the FIFO's 32 entries and are unchanged. `signoff run --only lock,design,bench,coverage,mutants,faults`
+  passes on it (sector 772 cycles, resume latency 5), and `make ci` passes.
+- Release 1.2.1 is the mended RTL laid out again from synthesis (run 23, `runs/23_status_release.rst`).
+  Routed with 0 violations (27,382 at the first iteration, 1 h 43 min on 10 threads), setup +6.6
+  ps and hold +3.6 ps at FF after the ECO stage (flow's own timing), views built with the LEF
+  byte-equal to release 1.2's. The own checks of its final layout pass (floorplan 15 with the
+  utilization open at 50.21%, scan 17, reset 14, clock tree 4: clk_core 313.8 / 60.8 ps at SS).
+  A whole `signoff run` without record (started before the views were written, so `rebuilt` erred)
+  passed 26 checks, with static IR drop 2.95% on VDD and 2.69% on VSS; its routing, faults and goals
+  checks had not finished at the last commit. `--record`, `--release` and the committed views are
+  open, so release 1.2.1 is not signed off.
+- Since the RTL changed, `make views` and `make signoff` build and judge run 23's layout. `views/`
+  still holds release 1.2's views until release 1.2.1 is signed off, so `rebuilt` fails on a new build
+  until they are committed again. `make release-1.2` rebuilds release 1.2 from its commit.
+- Release 1.3, status bit 6 (unchecked) as a metal-only ECO on release 1.2's spare cells, is deferred
+  and not released. Its best layout missed setup at SS by 98.4 ps (run 22, attempt 2); attempt 4 was
+  routed but not timed. Its stages (`flow/unchecked.mk`, `eco/unchecked.tcl`) name release 1.2's nets
+  and run at commit `fd65738` (`make unchecked`); they are outside this tree's build and CI.
+  `eco/unchecked.patch` applies to the current tree (`make -f Makefile -f flow/unchecked.mk
+  unchecked-source`), and `signoff run signoff/aitne_xts_unchecked.toml --only
+  design,bench,coverage,mutants,faults` passes on the patched copy with the mend.
 
 Release 1.2 is signed off at commit `ea60d6b` (record `runs/release_1.2.rst`). It keeps release 1.1's
 function, ports, pins, pin order and outline, and lays the block out again from synthesis, with the
@@ -79,6 +96,8 @@ What release 1.2 changed, by item of its plan:
 
 What is open:
 
+- The status word taken back after 2,047 entries read past it (above): mended in the RTL, while
+  release 1.2.1's layout, sign-off and own checks are not finished.
 - Utilization: 50.20% at floorplan against 52% within 0.5 points, listed in `signoff/pending` with
   its cause (the gates removed 1,068 um2 of enable multiplexers; the outline is kept for the chip).
 - The first detailed-routing iteration has 27,571 violations against the plan's 10,000 (release 1.0:
@@ -90,9 +109,9 @@ What is open:
 - The held-wire ECO routing of release 1.1 did not keep M3 corner spacing against held shapes; it is
   no longer in the tree.
 
-CI (`bash .ci/run`) passed on a clean clone of `4bf91b9` with an empty HOME in about 24 min (8 steps,
-now with the unchecked patch's model tests and function checks), and before on `679f90a` (21.4 min);
-the later commits change the run 22 record and this line only.
+CI (`bash .ci/run`) passed on a clean clone of `d15534e` with an empty HOME: 5 steps, 63 min, run at
+low priority beside the flow of run 23 (before: `4bf91b9`, about 24 min on an idle machine). The later
+commits change documents, run records and the unchecked configuration's comments only.
 
 Release 1.1's figures, from run 14's `signoff run --record` on commit `09f4239` (figures committed
 at `a78a177`) and the own checks on the same layout. Where release 1.0 (run 13, `runs/release_1.0.rst`)
@@ -100,7 +119,7 @@ differs, its figure is given in brackets.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained sector period, core cycles | 900 | 772 (771 by design) | run 14, bench `workload` |
+| sustained sector period, core cycles | 900 | 772 (by design 771 within a command, 774 for back-to-back one-sector commands) | run 14, bench `workload` |
 | resume latency, core cycles | 6 | 5 | run 14, bench `split`, `split_third` |
 | SRAM macros, none 256x128 | 15 planned | 14 fakeram_256x64, 1 fakeram7_64x256 | run 14 (`macros`, `faults`) |
 | cells (planned 116,000, size check 1.5x) | 174,000 | 94,750 without buffers and ties (94,740) | run 14 (`size`) |
@@ -159,6 +178,7 @@ Icarus Verilog, GNU make and Python 3 with pytest and cryptography (the model's 
 | `make views` | the hand-off views in `build/views` from the final layout: GDS, LEF, Liberty for func mode at SS, TT and FF and for shift mode at SS, netlist, SPEF, SDC for each mode and checksums (`doc/integration.rst`); the small ones are committed in `views/` |
 | `make content-sums` | size and SHA-256 of the netlist, of the SPEF with its date line cleared and of the GDS with its header dates cleared, from `build/views`; `CONTENT_SUMS=file` compares them with a release's |
 | `make release-1.0`, `make release-1.1`, `make release-1.2` | a release rebuilt from its own commit (see Releases) |
+| `make -f Makefile -f flow/unchecked.mk unchecked-source` | the tree with `eco/unchecked.patch` (release 1.3's plan, the unchecked flag) in `build/unchecked/src`, for `signoff run signoff/aitne_xts_unchecked.toml --only design,bench,coverage,mutants,faults` |
 | `python3 -m pytest model` | reference model and its known-answer tests |
 | `make check-macros` | elaborates the RTL against the release's macros; fails on a withdrawn shape |
 | `make check-floorplan` | utilization, SLVT share, keep-out, pin sides, macro orientation, ring loop, spare cells, chains and routing layers of the placed design; a miss listed in `signoff/pending` reads OPEN |
