@@ -11,13 +11,13 @@ needed to place, connect, time and test the block.
 Views
 =====
 
-``make views`` writes the views into ``build/views`` from the final layout of release 1.2 (run 21;
-sizes and checksums of the large views in the release record, ``runs/release_1.2.rst``). ``make
-release-1.1`` and ``make release-1.0`` rebuild the earlier releases from their own commits. The small
-views are also committed in ``views/``, and the sign-off compares them with those just built. The
-figures in the sections below are release 1.0's (run 13) unless a section says otherwise; what
-releases 1.1 and 1.2 change is listed at the end, under Changes from release 1.0 and Changes from
-release 1.1.
+``make views`` writes the views into ``build/views`` from the final layout of release 1.2.1 (run 23;
+sizes and checksums of the large views in the release record, ``runs/release_1.2.1.rst``). ``make
+release-1.2``, ``make release-1.1`` and ``make release-1.0`` rebuild the earlier releases from their
+own commits. The small views are also committed in ``views/``, and the sign-off compares them with
+those just built. The figures in the sections below are release 1.0's (run 13) unless a section says
+otherwise. What releases 1.1, 1.2 and 1.2.1 change is listed at the end, under Changes from release
+1.0, Changes from release 1.1 and Changes from release 1.2.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -120,14 +120,11 @@ chip's drop from its supply to these bumps must stay within the rest.
    * - layout
      - block's drop, VDD / VSS
      - chip's share, VDD / VSS
-   * - release 1.2, the hand-off (run 21's sign-off)
-     - 2.96% (20.7 mV) / not recorded
-     - 0.04% (0.3 mV) / not known
-   * - run 23, release 1.2.1's layout (sign-off run without record)
+   * - release 1.2.1 (run 23's sign-off)
      - 2.95% (20.7 mV) / 2.69% (18.8 mV)
-     - 0.05% (0.35 mV) / 0.31% (2.2 mV)
+     - 0.05% (0.3 mV) / 0.31% (2.2 mV)
 
-Release 1.2's VSS drop was not kept from its sign-off; run 23's layout has the same grid and bumps. A chip whose bumps lie farther apart or off the straps must give the block's grid feed points at
+A chip whose bumps lie farther apart or off the straps must give the block's grid feed points at
 least as dense as these.
 
 
@@ -398,3 +395,69 @@ Spare cells: 83 clusters of 13 cells (two SDFHx1 on the scan chains, NAND2, NOR2
 OAI22, AO22 and a tie cell) are spread over the core for a later metal-only change. The
 specification (Spare cells) says how such a change uses them. Chip integration sees them only as
 cells in the netlist and the GDS.
+
+
+Changes from release 1.2
+========================
+
+Release 1.2.1 mends the status unit and lays the block out again from synthesis
+(``runs/23_status_release.rst``). In release 1.2 an offered status word was taken back once the media
+side had read more than 2,047 egress FIFO entries past the word's position, and the block then hung.
+Eight sector words waiting behind a held status_ready did it, and so did parked parts, which keep
+flowing while status_ready is low. Each of the status unit's eight entries now keeps a released
+flag, set when the read count reaches the entry's position and cleared at its next push, so a
+released word stays offered until it is taken. A word is first offered in the same cycle as before.
+Ports, pins, pin order, outline, the packet formats and the status codes are unchanged.
+
+.. list-table:: Release 1.2.1 against release 1.2 (sign-off record runs)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2 (run 21)
+     - release 1.2.1 (run 23)
+   * - logic power (total less the SRAM macros)
+     - 46.79 mW
+     - 46.34 mW
+   * - total / workload energy
+     - 134.30 mW / 1,691.0 nJ
+     - 133.89 mW / 1,685.8 nJ
+   * - setup at SS, func
+     - +7.6 ps
+     - +4.8 ps (output path to status_data)
+   * - hold at SS / TT / FF, both modes
+     - +23.1 / +12.8 / +5.0 ps
+     - +22.9 / +11.4 / +3.6 ps
+   * - clk_core routed at SS, insertion / skew
+     - 305.8 / 52.3 ps
+     - 313.8 / 60.8 ps
+   * - clk_core port skew at SS
+     - 28.4 ps
+     - 23.2 ps
+   * - clock-pin slew at TT
+     - 53.5 ps
+     - 53.0 ps
+
+The new tree moves the block's clock latency a little, and with it the port budgets that the SDC
+counts from the mean clock arrival.
+
+.. list-table:: Views of release 1.2.1 against release 1.2
+   :header-rows: 1
+   :widths: 32 68
+
+   * - view
+     - change
+   * - aitne_xts.lef
+     - unchanged, byte for byte: no pin moved
+   * - aitne_xts_func.sdc, aitne_xts_shift.sdc
+     - the constraints are unchanged; the written copies name other reference flops for the port
+       budgets (``u_ring.round_tweak[459]`` for the clk_core ports, ``u_fifo.egress_data[110]``
+       for the clk_media ports)
+   * - aitne_xts_slow.lib, aitne_xts_typical.lib, aitne_xts_fast.lib, aitne_xts_shift_slow.lib
+     - area 26,322.4 to 26,348.7 um2; the same 489 pins, 6 buses and 761 timing arcs (765 in shift
+       mode) with the same related pins and kinds; the arc values are the new layout's
+   * - aitne_xts.v
+     - a new netlist: resynthesized with the released flags, new placement, clock tree and repair
+       buffers, and the same 1,079 spare cells
+   * - aitne_xts.spef, aitne_xts.gds
+     - the new layout; checksums in the release record

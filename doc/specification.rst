@@ -1336,8 +1336,8 @@ Later layouts (runs 18 and 19, sign-off power check) act on the same lines:
        46.76 mW (run 20) and 46.79 mW (run 21). Swapped in place on run 19's routed layout, the
        trunk gave -0.25 mW, the register leaves -0.18 mW and the gates -0.31 mW (run 20's record)
 
-Logic power is 46.79 mW in release 1.2's layout (run 21), under the goal of 47.0 mW (runs 18 and
-19: 48.42 and 47.51 mW). Run 19's record splits its logic power by the stage that made each cell:
+Logic power is 46.79 mW in release 1.2's layout (run 21) and 46.34 mW in release 1.2.1's (run 23),
+under the goal of 47.0 mW (runs 18 and 19: 48.42 and 47.51 mW). Run 19's record splits its logic power by the stage that made each cell:
 the buffers kept from timing-driven global placement draw 9.82 mW in 5,935 cells, and the clock leaf
 buffers 4.72 mW, of which about 1.8 mW is in the 145 that drive only clock gates.
 

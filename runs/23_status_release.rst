@@ -120,51 +120,36 @@ Run on ``build/flow`` one by one (``make check-final`` would build the views aga
 Sign-off
 --------
 
-``signoff run signoff/aitne_xts.toml -j 7 --out ...`` (no ``--record``) on the tree of ``353cb9e``'s
-layout, started at 02:08 beside ``make views``, before the views existed::
+A first whole ``signoff run`` without ``--record`` (``-j 7``), started beside ``make views`` before
+the views existed, erred at ``rebuilt`` and had not finished ``routing``, ``faults`` and ``goals``
+when the session ended. The small views were then committed (``1eb1b5e``), and
+``signoff run signoff/aitne_xts.toml --record -j 11`` ran on that commit, on the same build folder::
 
-   N/A   frozen       the configuration freezes nothing
-   ERROR rebuilt      0 of 1 items passed, 0 s
-   PASS  lock         3 of 3 items passed, 0 s
-   PASS  size         2 of 2 items passed, 56 s
-   PASS  structure    7 of 7 items passed, 69 s
-   N/A   antenna      the kit has no antenna rules
-   PASS  design       14 of 14 items passed, 88 s
-   PASS  placement    4 of 4 items passed, 175 s
-   PASS  bench        16 of 16 items passed, 208 s
-   PASS  equiv        6 of 6 items passed, 222 s
-   PASS  crossings    8 of 8 items passed, 239 s
-   PASS  coverage     3 of 3 items passed, 250 s
-   PASS  grid         7 of 7 items passed, 570 s
-   PASS  lvs          7 of 7 items passed, 763 s
-   PASS  electrical   13 of 13 items passed, 1493 s
-   PASS  parasitics   3 of 3 items passed, 1502 s
-   PASS  slack        42 of 42 items passed, 1507 s
-   PASS  corners      11 of 11 items passed, 1507 s
-   PASS  power        4 of 4 items passed, 1577 s
-   PASS  macros       11 of 11 items passed, 2032 s
-   PASS  gatesim      24 of 24 items passed, 2083 s
-   PASS  constrained  19 of 19 items passed, 2372 s
-   PASS  exceptions   3 of 3 items passed, 2372 s
-   PASS  clocks       16 of 16 items passed, 2372 s
-   PASS  sdc          23 of 23 items passed, 2373 s
-   PASS  ir           2 of 2 items passed, 2450 s
-   PASS  rtl          7 of 7 items passed, 2864 s
-   PASS  mutants      2 of 2 items passed, 3080 s
-   PASS  drc          3 of 3 items passed, 3107 s
+   PASS  lvs          7 of 7 items passed, 897 s
+   PASS  power        4 of 4 items passed, 1468 s
+   PASS  ir           2 of 2 items passed, 1925 s
+   PASS  rtl          7 of 7 items passed, 2219 s
+   PASS  routing      6 of 6 items passed, 3047 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 254 s
+   SIGNOFF PASS aitne_xts: 30 passed; not applicable: frozen, antenna, levels, record
 
-At the time of this record (03:08) the checks ``routing`` (its tiles were being drawn), ``faults`` and
-``goals`` had not finished, and the run's figures (logic power, setup and hold by the sign-off's
-extraction) are written only at its end, so none is given here. ``rebuilt`` erred because
-``build/views`` was not yet written, and it would fail against the committed ``views/``, which are
-release 1.2's. ``ir`` passed with 2.95% (20.7 mV) on VDD and 2.69% (18.8 mV) on VSS (its logs). No
-``--record`` or ``--release`` ran, so run 23 is not signed off.
+   pass  output_setup/func/SS: 0.004829 ns (at least 0), u_status.read_pointer[1]$_SDFFE_PN0P_/QN to status_data[46]
+   pass  setup/func/SS: 0.007192 ns (at least 0), u_parser.read_slot$_SDFF_PN0_/QN to u_parser.push1_low_sum[12]$_DFF_P_/D
+   pass  hold/func/FF: 0.00357 ns (at least 0), u_status.gen_entry[6].entry_word[20]$_DFF_P_/QN to u_status.gen_entry[0].entry_word[31]$_DFF_P_/SI
+   pass  drop/VDD: 2.9541 % (at most 3), 20.7 mV at u_ring.u_stage1.u_keys.u_ram_hi.u_macro (157.184, 22.272)
+   pass  drop/VSS: 2.6904 % (at most 3), 18.8 mV at u_staging.u_ram0.u_macro (9.44, 134.304)
+   pass  logic_power_mw: 46.34 (at most 47)
+
+The run took 51 minutes on 11 cores (release 1.2's: about 25 minutes on the earlier machine). Its
+figures went into ``runs/signoff.csv`` at ``8e82942``. The sign-off's setup at SS, +4.8 ps, is 1.8
+ps under the flow's own figure after the ECO stage (+6.6 ps), on an output path that the flow times
+with the same budget. Hold at FF equals the flow's (+3.6 ps). The ``--release`` run on ``8e82942``
+and the release itself are in ``runs/release_1.2.1.rst``.
 
 Open
 ----
 
-- ``signoff run --record`` with run 23's small views committed, then ``--release``, and
-  ``make check-final`` as one step; the routing check, faults and goals of the run above.
-- Hold at FF is +3.6 ps by the flow's timing, under the plan's 5 ps floor (release 1.2: +5.0).
+- Hold at FF is +3.6 ps, under the ECO stage's 5 ps margin (release 1.2: +5.0). Sign-off's bar is met.
 - The first detailed-routing iteration, 27,382 against the plan's 10,000.
 - Utilization at floorplan, 50.21% against 52% within 0.5 points (pending list).

@@ -204,12 +204,12 @@ database.
      - 0
      - 0 router markers (232 s); 5 markers of the router's check on the change's nets
      - unchanged (no cell added)
-   * - 23 the status-release mend (per-entry released flag), laid out from synthesis
-     - final layout, GDS, views; own checks pass (utilization open); a whole ``signoff run`` without
-       record, see the run record
-     - +6.6 (ECO stage, func, SS)
+   * - 23 release 1.2.1: the status-release mend (per-entry released flag), laid out from synthesis
+     - final layout, GDS, views, ``signoff run --record`` (``SIGNOFF PASS``, 30 checks: logic power
+       46.34 mW; hold +3.6 ps at FF misses the plan), own checks pass (utilization open)
+     - +4.8 (sign-off, func, SS)
      - 0
-     - +3.6 (FF, ECO stage)
+     - +3.6 (FF)
      - 0
-     - 0 router markers (1 h 43 min, 27,382 at the first iteration)
-     - 23,879 (synthesis, with the macros)
+     - 0 router markers (1 h 43 min, 27,382 at the first iteration), 0 judged DRC markers
+     - 15,207 (sign-off)
