@@ -85,6 +85,13 @@ but for the utilization. What is open:
   ends with 0 violations.
 - One control mutant survives the locked testbench (key slot 21's generation gate stuck open). The
   extra bench `tests/resume_slot_tb.sv` catches it, but an extra bench does not count at a release.
+- A fault that throws away the look-ahead tweak block loaded for the next command changes timing
+  only: the next command's first block waits for a tweak block of its own. The locked testbench's
+  workload period rises from 772 to 786 cycles, which its own bound of 900 passes and only the
+  sign-off goal of 775 catches, in a whole run that CI does not make. The extra bench
+  `tests/command_boundary_tb.sv` holds back-to-back one-sector commands to the specification's 774
+  cycles a sector (773.75 on `3e288eb`) and fails on that fault (806.67), and the faults check plants
+  it (`tests/faults/head_tweak_discard.patch`). As an extra bench it does not count at a release.
 - The DRC deck samples 103 of 512 windows. The other windows are unchecked.
 - Release 1.3, status bit 6 (unchecked) as a metal-only ECO on release 1.2's spare cells, is deferred.
   Its best layout missed setup at SS by 98.4 ps (run 22). Its stages (`flow/unchecked.mk`,
@@ -164,6 +171,7 @@ differ only there.
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `tests/faults/` | planted faults for `signoff`'s faults check |
 | `tests/resume_slot_tb.sv` | extra bench: parks and resumes on key slot 21 |
+| `tests/command_boundary_tb.sv` | extra bench: sector period of back-to-back one-sector commands |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | ORFS settings and the own stages, floorplan to hand-off views |
 | `scripts/` | own checks |
