@@ -172,6 +172,7 @@ differ only there.
 | `tests/faults/` | planted faults for `signoff`'s faults check |
 | `tests/resume_slot_tb.sv` | extra bench: parks and resumes on key slot 21 |
 | `tests/command_boundary_tb.sv` | extra bench: sector period of back-to-back one-sector commands |
+| `tests/port_harness.svh` | the extra benches' ports, clocks, DMA driver, status checker and reset |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | ORFS settings and the own stages, floorplan to hand-off views |
 | `scripts/` | own checks |
