@@ -1516,6 +1516,8 @@ its time, so they are counted as survivors.
 Two extra benches of the same top run beside the locked one in the coverage and mutants checks. The
 sign-off counts them there, but not at a release.
 
+Both include ``tests/port_harness.svh`` for the ports, clocks, DMA driver, status checker and reset.
+
 * ``tests/resume_slot_tb.sv`` parks and resumes sectors on key slot 21, where the locked bench resumes
   none, with and without K1 and K2 reloads between park and resume, and checks each sector's code.
 * ``tests/command_boundary_tb.sv`` sends twelve one-sector new writes back to back on one key slot,
@@ -1525,20 +1527,20 @@ sign-off counts them there, but not at a release.
   one-sector commands plus one media period (a PI beat is seen at a media edge after the crossing),
   and the average of the nine intervals to 774.5 cycles. The workload run measures its period mostly
   between sectors of one command, so it moves little when a change of command costs more than one
-  load slot. In ``signoff run --only lock,design,bench,coverage,mutants,faults`` on commit
-  ``3e288eb``, the bench gave 773.75 cycles on average, worst 775.00.
+  load slot. In ``signoff run --only lock,design,bench,coverage,mutants,faults`` on commits
+  ``3e288eb`` and ``436d254``, the bench gave 773.75 cycles on average, worst 775.00.
 
 The faults check plants ``tests/faults/head_tweak_discard.patch`` in the ring injector: the mark that
 the look-ahead tweak block belongs to the next command is cleared one cycle after that block is loaded,
 so the block is thrown away at the end of the current command and the next command's first block waits
-for a tweak block of its own. Every beat and status word stays right. In the faults check of the run
-on ``3e288eb`` above, command_boundary_tb failed on that fault at its fourth sector, 807.50 cycles after
+for a tweak block of its own. Every beat and status word stays right. In the faults check of the runs
+above, command_boundary_tb failed on that fault at its fourth sector, 807.50 cycles after
 the one before it. On a copy of ``c62bdb5`` with the fault, the bench built alone under Verilator gave
 806.67 cycles on average, and ``signoff run --only bench`` gave the workload run's period as 786
 cycles, which passes the run's bound of 900 and fails only the sign-off goal of 775. A failing extra
 bench ends the coverage check in error rather than in a failed item, which the faults check does not
 count as a catch, so the fault runs ``signoff run --only coverage`` as its command and must print the
-bench's message. In the run on ``3e288eb``, the faults check passed 4 of 4.
+bench's message. In both runs the faults check passed 4 of 4.
 
 The key-store read cycles are checked by assertions inside the ring against the ring schedule,
 including the k0 read at t-2, since the ports cannot show them. A further assertion checks that no key

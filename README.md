@@ -90,7 +90,7 @@ but for the utilization. What is open:
   workload period rises from 772 to 786 cycles, which its own bound of 900 passes and only the
   sign-off goal of 775 catches, in a whole run that CI does not make. The extra bench
   `tests/command_boundary_tb.sv` holds back-to-back one-sector commands to the specification's 774
-  cycles a sector (773.75 on `3e288eb`) and fails on that fault (806.67), and the faults check plants
+  cycles a sector (773.75 on `436d254`) and fails on that fault (806.67), and the faults check plants
   it (`tests/faults/head_tweak_discard.patch`). As an extra bench it does not count at a release.
 - The DRC deck samples 103 of 512 windows. The other windows are unchecked.
 - Release 1.3, status bit 6 (unchecked) as a metal-only ECO on release 1.2's spare cells, is deferred.
