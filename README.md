@@ -102,8 +102,8 @@ but for the utilization. What is open:
 - `make signoff` from a clean checkout has not been run as one command for release 1.2.1 (the flow,
   the sign-off runs and the own checks ran one after another on one build folder).
 
-CI (`bash .ci/run`) passed on a clean clone of `d15534e` with an empty HOME: 5 steps, 63 min, run at
-low priority beside the flow of run 23. The later commits change views, records and documents only.
+CI (`bash .ci/run`) passed on a clean clone of `95ddc31` with an empty HOME: 5 steps, 31 min. The
+later commits change documents only.
 
 The RTL was frozen at commit `21cc135` for release 1.0. Release 1.2.1's RTL is release 1.1's with the
 application-tag escape, the clock gates of commit `894cb7f` (the one change made for power) and the
